@@ -1,0 +1,493 @@
+=========================
+agadez_sdm specification
+=========================
+
+Design
+======
+
+``agadez_sdm`` noise-shapes 64 time-multiplexed carriers into 4-bit streams for the fronthaul framer. One eighth-order bandpass modulator loop, clocked by ``clk_core`` at 1062.5 MHz, processes one sample of one stream in every core cycle, so the block carries 1.0625 GS/s in all and up to 133 MS/s for a stream that holds 8 of the 64 slots. Samples enter on the west edge on ``clk_half``, wait in four SRAM banks for their stream's delay, pass through the loop in the middle of the block, and leave on the east edge on ``clk_quarter`` as 64-bit words of sixteen outputs. You program the block over AHB-Lite on ``hclk`` from the north edge.
+
+The block is hardened flat in ASAP7 at the SS corner (0.63 V, 100 C). It holds about 48,000 cells in the plan's estimate and 12 SRAM macros. What you see at the ports and registers is given in the interface document, which this specification does not repeat. Here you find how the block works and where its sizes and margins come from.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Unit
+     - Clock
+     - Work
+   * - ``sdm_clocks``
+     - all
+     - root clock muxes, the divide-by-2 and divide-by-4, sync capture, reset synchronizers
+   * - ``sdm_ingress``
+     - ``clk_half``, ``clk_core``
+     - port registers on ``clk_half``, then one register in the core domain
+   * - ``sdm_align``
+     - ``clk_core``
+     - gather file, read-word file, write queue, four ``fakeram_256x64`` banks
+   * - ``sdm_sched``
+     - ``clk_core``
+     - slot and frame counters, active and shadow tables, requests, dither
+   * - ``sdm_loop``
+     - ``clk_core``
+     - four resonator sections, quantizer, three state and four coefficient macros
+   * - ``sdm_packer``
+     - ``clk_core``, ``clk_quarter``
+     - packer macro, nibble counters, egress arbiter and egress registers
+   * - ``sdm_regs``
+     - ``hclk``, ``clk_core``
+     - AHB-Lite slave and the handshake to the core domain
+
+Ingress. Each beat is captured at the pins on ``clk_half`` and passed to the core domain one core edge later. The crossing is synchronous, because ``clk_half`` is derived from ``clk_core``.
+
+Alignment. A stream's samples live in a ring of 16 words of 64 bits (64 samples). Word ``w`` of stream ``s`` holds samples ``4w`` to ``4w+3`` and is stored in bank ``(w + s) mod 4`` at address ``{s, w[3:2]}``, so consecutive words of a stream rotate through the banks. The banks have no write mask, so a word is written whole. The gather file (64 x 32 bits) keeps each stream's even beat until the odd beat completes the word, which then enters the write queue. The read-word file (64 x 48 bits) keeps the three samples of each stream's current word that have not been used, so a bank is read once per four passes of a stream, in the pass that needs the word's first sample. A read has priority over writes. The write queue forwards a word that is still queued to a read, and a completed word whose ring entry has not yet been read waits (parks) in the queue.
+
+Scheduler. The slot counter runs through 64 slots per frame and the frame counter counts frames. The active table names the stream of each slot, and the shadow table is what software prepares for the next swap. The scheduler also carries the requests with a target frame, the per-stream restarts, and the dither generator. A slot descriptor (stream, first pass, coefficient set, dither) travels with each pass.
+
+Loop. One pass reads the stream's states and active coefficients, computes the output and the new states, and writes the states back seven edges after reading them. The arithmetic is given below.
+
+Packer and egress. Each 4-bit output is written by bit mask as one nibble of the stream's current buffer in the packer macro, on ``clk_core``. After sixteen nibbles the word is pending and the stream moves to its other buffer. The macro's read port and the egress registers run on ``clk_quarter``.
+
+Registers. The AHB slave answers ID itself and forwards every other access to the core domain over a request and acknowledge handshake, with the address and data held stable until the acknowledge. In the core domain one configuration bus reaches the units, and each unit answers the addresses it owns.
+
+Loop arithmetic
+===============
+
+Each stream has two coefficient sets of 14 coefficients, each an 18-bit two's complement value. Coefficient ``i`` of a set sits at bits ``[18i+17 : 18i]`` of the set's 256-bit row. Coefficient macro ``m`` holds bits ``[64m+63 : 64m]`` at address ``{set, stream}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Index
+     - Symbol
+     - Role
+   * - 0 to 3
+     - r\ :sub:`0` to r\ :sub:`3`
+     - resonator coefficients
+   * - 4
+     - b
+     - input gain
+   * - 5 to 7
+     - f\ :sub:`1` to f\ :sub:`3`
+     - coupling from the previous section
+   * - 8 to 11
+     - k\ :sub:`0` to k\ :sub:`3`
+     - feedback of the output
+   * - 12
+     - g
+     - dither gain
+   * - 13
+     - L
+     - overload limit, read as an unsigned 18-bit value
+
+Each stream has eight 24-bit signed states, a\ :sub:`i` and b\ :sub:`i` for the four sections (i = 0 to 3). a\ :sub:`i` sits at bits ``[48i+23 : 48i]`` and b\ :sub:`i` at bits ``[48i+47 : 48i+24]`` of the 192-bit state row, and state macro ``m`` holds bits ``[64m+63 : 64m]`` at the stream's address. A stream's first pass after a restart takes every state as 0.
+
+A pass takes the signed 16-bit sample x and the signed 16-bit dither d of its slot. Every intermediate value is exact, with no wrap, and ``>>>`` is an arithmetic shift right, which rounds towards minus infinity.
+
+1. q = a\ :sub:`3` + ((g * d) >>> 14)
+2. v = clamp(q >>> 20, -8, 7), the 4-bit output
+3. m1\ :sub:`i` = (r\ :sub:`i` * a\ :sub:`i`) >>> 16, m2\ :sub:`0` = (b * (x * 256)) >>> 16, and m2\ :sub:`i` = (f\ :sub:`i` * a\ :sub:`i-1`) >>> 16 for i = 1 to 3
+4. fb\ :sub:`i` = (k\ :sub:`i` * v) * 16
+5. u\ :sub:`i` = m1\ :sub:`i` - b\ :sub:`i` + m2\ :sub:`i` - fb\ :sub:`i`
+6. The pass overloads if any u\ :sub:`i` is above 2\ :sup:`23` - 1, below -2\ :sup:`23`, or larger in magnitude than L * 64.
+7. On overload every new state is 0 and the stream's OVERLOAD bit is set. Otherwise a\ :sub:`i` becomes u\ :sub:`i` and b\ :sub:`i` becomes the old a\ :sub:`i`.
+8. v goes to the packer in either case.
+
+The dither comes from a 23-bit LFSR, which steps on every core edge, idle slots included, with next value ``{L[21:0], L[22] ^ L[17]}``. It holds 1 on the edge that issues frame 0 slot 0, and the dither of a pass is ``L[15:0]`` of its issue edge, taken as signed.
+
+Worked example. Take r = (100000, -90000, 80000, -70000), b = 65536, f = (65536, 60000, 50000), k = (4096, 2048, 1024, 512), g = 8192 and L = 131071, so the limit L * 64 is 8388544. The states are a = (1000000, -500000, 250000, 3000000) and b = (900000, -400000, 200000, 2900000), with x = 12345 and d = -3000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Values
+   * - q
+     - (8192 * -3000) >>> 14 = -1500, so q = 2998500
+   * - v
+     - 2998500 >>> 20 = 2, so v = 2
+   * - m1
+     - 1525878, 686645, 305175, -3204346
+   * - m2
+     - 3160320, 1000000, -457764, 190734
+   * - fb
+     - 131072, 65536, 32768, 16384
+   * - u
+     - 3655126, 2021109, -385357, -5929996
+   * - overload
+     - none, because the largest magnitude (5929996) is within both limits
+
+The new states are a = (3655126, 2021109, -385357, -5929996) and b = (1000000, -500000, 250000, 3000000), and the pass emits 2. Note that m1\ :sub:`3` rounds from -3204345.7 down to -3204346.
+
+The loop is pipelined over eight edges. A pass issued on edge t reads its states on edge t and writes them on edge t+7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Work
+   * - t
+     - state and coefficient read addresses registered at the macros
+   * - t+1
+     - macro outputs registered
+   * - t+2, t+3
+     - two-stage 24 x 18 multiplies (partial products and compression to two rows, then the final adder), quantizer with dither
+   * - t+4
+     - sums
+   * - t+5
+     - feedback of v into each section
+   * - t+6
+     - overload check, write data registered
+   * - t+7
+     - state macros written
+
+A stream never returns within 8 slots, so its next read, on edge t+8 or later, sees the new states and no bypass is needed. An assertion in the RTL checks that every write edge is its read edge plus 7. The loop closes in 8 cycles, which meets the requirement.
+
+Alignment
+=========
+
+The interface document gives the sample that each pass takes, ``n = p - T - K``, and the ingress schedule. This section derives K, the queue depth and the top trim from that schedule.
+
+Worst lateness of the schedule
+------------------------------
+
+Lateness is the time from a beat's due edge to the edge on which the channelizer starts sending it. Take any window of 128 core cycles. A stream with m slots has exactly 2m passes in it, and exactly m of them are odd, so it has exactly m beats due. The table holds at most 64 slots, so at most 64 beats fall due in the window, and the window holds 64 ``clk_half`` cycles. Now take a beat and let h0 be the first ``clk_half`` edge of the busy stretch in which it is sent, so that the port had nothing to send at h0 - 2. Every beat sent from h0 on was due at h0 - 1 or later. If the port were still busy after sending on the 64 edges from h0 to h0 + 126, the 128-cycle window from h0 - 1 would hold at least 65 due beats. So every beat is sent by h0 + 126, and the lateness is at most 127 core cycles. The bound is reached by a table of 64 single-slot streams whose odd passes fall in one frame.
+
+The rate-first order gives fast streams much less. An 8-slot stream has passes exactly 8 cycles apart, so it has exactly one beat due in any 16-cycle window, and at most 8 streams have 8 slots. The 8-slot beats therefore never need more than the 8 ``clk_half`` cycles of a 16-cycle window, and their lateness is at most 15 cycles. For 3 to 7 slots no closed bound was derived, and the figures below are the worst found by simulating the schedule over random and adversarial tables.
+
+Minimum delay K
+---------------
+
+The pass that needs sample ``4w`` reads word ``w`` whole, so both beats of the word must be visible. The odd beat ``2w+1`` is due at pass ``4w+3`` and is needed at pass ``4w+K``. It reaches the port register two core edges after it is sent and is visible four edges after that. So K - 3 passes of the stream must cover the lateness plus 6 cycles. Consecutive passes are at least 8 cycles apart, and a stream's m consecutive gaps span at least 64 * floor(m/n) + 8 * (m mod n) cycles for n slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Slots
+     - Worst lateness (cycles)
+     - Span of 4 gaps
+     - Span of 5 gaps
+     - Lateness allowed at K = 8
+   * - 1
+     - 127 (bound)
+     - 256
+     - 320
+     - 314
+   * - 2
+     - 127 (bound), 124 found
+     - 128
+     - 136
+     - 130
+   * - 3
+     - 52 found
+     - 72
+     - 80
+     - 74
+   * - 4
+     - 31 found
+     - 64
+     - 72
+     - 66
+   * - 5 to 7
+     - 21 found
+     - 32
+     - 40
+     - 34
+   * - 8
+     - 15 (bound), 13 found
+     - 32
+     - 40
+     - 34
+
+With four passes a 2-slot stream has 128 cycles, which does not cover 127 + 6, and a 2-slot stream among 3-slot streams was found late by 124 cycles. Five passes cover every row, so **K = 8**. The smallest margin is 3 cycles, for a 2-slot stream at the proven bound, and 13 cycles for 5 to 7 slots against the worst found.
+
+Reads on one bank
+-----------------
+
+A stream reads a given bank once in 16 of its passes, which is at least 128 cycles. A run of consecutive reads on one bank therefore holds each stream at most once and lasts at most 64 cycles. It reaches 64 when 64 single-slot streams, restarted at suitable frames, all read the same bank in one frame.
+
+Parked words and the top trim
+-----------------------------
+
+Word ``w+16`` shares its ring entry with word ``w``. It is complete once beat ``2w+33`` has arrived, and that beat falls due at pass ``4w+67``. Word ``w`` is read at pass ``4w + T + 8``. For trims up to 59 the read comes no later than that due pass, and a beat is visible only 6 cycles after its due edge at the earliest, so word ``w+16`` is never complete before word ``w`` is read and nothing parks. For trims 60 to 63 the read comes one to four passes later, so word ``w+16`` can complete first, and it parks. Meanwhile the even beat of word ``w+17`` waits in the gather file. The odd beat of word ``w+17`` falls due at pass ``4w+71``, no earlier than the read of word ``w`` even at trim 63, so a stream never has more than one parked word. Trim 63 is therefore reached, at the cost of one parked word per stream.
+
+Write queue depth
+-----------------
+
+In every core cycle each bank that no read uses takes the oldest eligible word queued for it. An eligible word waits only while reads use its bank. A word completes only on an odd beat, and beats arrive at most one per ``clk_half`` cycle, so at most 32 words complete during a 64-cycle run of reads on one bank. When such a run begins, at most one eligible word waits for that bank. A parked word that the run releases was already counted as parked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Queue contents
+     - Words
+   * - parked words, one per stream
+     - 64
+   * - words completed during the longest read run
+     - 32
+   * - word waiting when the run begins
+     - 1
+   * - **write queue depth**
+     - **97**
+
+When all 64 streams sit at trim 63 and their reads line up on one bank, simulation of the queue gives a peak of 93 words. Under the ingress schedule the queue therefore never overflows and no pass underruns, at any trim from 0 to 63.
+
+Egress arbiter
+==============
+
+A stream has at most one pending word at a time, so at most 64 words are ever pending. The arbiter sends the pending word of the stream with the most slots, then the lowest number. A stream completes a word every 16 passes, at least 32 ``clk_quarter`` cycles apart for an 8-slot stream and 256 for a single-slot stream.
+
+Take 56 single-slot streams whose words complete in the same frame beside one 8-slot stream. In first-come order the 8-slot stream's word would wait behind up to 56 words, that is 56 quarter cycles, and the stream would complete its next word after 32 and overrun. With the rate-first order the 8-slot word waits at most for the word being sent, and the burst of 56 drains in at most 58 quarter cycles, counting two words of the 8-slot stream, against 256 for the single-slot streams.
+
+In general a stream with n slots waits only for streams with at least n slots, at most 64/n of them. Each of those has one word pending when the wait starts, and they complete new words at no more than a quarter of the egress rate in all. A word therefore waits at most 4/3 (64/n + 1) quarter cycles, which is 12 for 8 slots and 87 for one slot. That is well inside the refill time of every slot count, so no word overruns under any valid table.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 18 18 28
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Tree root
+   * - ``clk_core``
+     - pin
+     - 941.176 ps
+     - 28.24 ps
+     - ``u_clocks.u_core_mux``
+   * - ``clk_half``
+     - divide by 2
+     - 1882.352 ps
+     - 56.48 ps
+     - ``u_clocks.u_half_mux``
+   * - ``clk_quarter``
+     - divide by 4
+     - 3764.704 ps
+     - 112.95 ps
+     - ``u_clocks.u_quarter_mux``
+   * - ``hclk``
+     - pin
+     - 5 ns
+     - 150 ps
+     - ``u_clocks.u_bus_mux``
+   * - ``scan_clk``
+     - pin
+     - 10 ns
+     - 300 ps
+     - every root mux in shift
+
+Hold uncertainty is 8 ps on every clock. The divided clocks are generated clocks defined on the output pins of their root muxes, because a definition on a divider flop's output is not accepted by the clock tree builder.
+
+The divide-by-2 flop toggles on every core edge. The divide-by-4 flop toggles on the edges where the divide-by-2 is 0 before the edge, so both divided clocks rise together on every fourth core edge. The divide-by-2 sits in the west band and the divide-by-4 in the east band, each tapping an upper level of the ``clk_core`` tree. The divider flops and the divided root muxes are SLVT.
+
+In ``func`` (``scan_mode`` = 0) the root muxes pass ``clk_core``, the divider outputs and ``hclk``. In ``shift`` (``scan_mode`` and ``scan_en`` = 1) the ``clk_core`` and ``hclk`` roots pass ``scan_clk``, and each divided root passes its divider's own clock input, which is the ``clk_core`` tree at the tap. The divided trees then keep their place behind the core tree and differ from ``func`` only by the divider's clock-to-output, so hold between the domains holds in both modes. Internal resets are held inactive and clock gates are open in shift.
+
+No clock groups or false paths are set among ``clk_core``, ``clk_half`` and ``clk_quarter``. ``hclk`` is asynchronous to them, and its crossings use two-flop synchronizers, bounded by ``set_max_delay`` with ``-ignore_clock_latency`` and a hold false path.
+
+Clock tree budget
+-----------------
+
+Insertion delay is limited to 350 ps on ``clk_core`` and 420 ps through a divider, and skew to 80 ps within each domain and between ``clk_core`` and a divided clock at the crossing registers. The core tree reaches its leaves at 40 + 280 = 320 ps. A divided clock adds its tap, the divider and root mux, and its own local tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Segment at SS
+     - ``clk_core``
+     - ``clk_half`` (west)
+     - ``clk_quarter`` (east)
+   * - pin to core root mux output
+     - 40
+     - 40
+     - 40
+   * - core root to core leaves, or to the divider tap
+     - 280
+     - 120
+     - 200
+   * - divider clock-to-output and divided root mux
+     -
+     - 80
+     - 80
+   * - divided root to divided leaves
+     -
+     - 120
+     - 60
+   * - insertion delay (limit 350 or 420)
+     - 320
+     - 360
+     - 380
+   * - skew against core leaves at 320 ps (limit 80)
+     -
+     - 40
+     - 60
+
+The east tap lies at the end of a 175 um trunk, so the east budget cannot give the local ``clk_quarter`` tree the 120 ps that the west has. With 120 ps it would reach 440 ps, 20 ps over the limit, and sit 120 ps behind the core leaves. The egress registers and the packer's read-side registers are therefore clustered around the packer macro's read clock pin at the east edge, so that the local tree stays within 60 ps. The trunk to the east runs on M7 with the divide-by-4 on its last repeater. Figures are SS budgets for the tree, which sign-off measures after clock tree synthesis.
+
+Resets
+======
+
+``rst_n`` feeds three synchronizers, for the ``clk_core``, ``clk_half`` and ``clk_quarter`` domains, and ``hresetn`` one for ``hclk``. Each asserts at once and releases on the second edge of its own clock. Apart from the synchronizers, flops have synchronous resets, because the kit's scan flops have no asynchronous reset. ``scan_mode`` holds every synchronizer output inactive.
+
+While the core domain is in reset the dividers hold phase 0. They start on the first core edge after the core domain leaves reset, and the ``clk_half`` and ``clk_quarter`` domains leave reset on the second edge of their own clock, so each divided domain sees at least one running clock edge in reset.
+
+The bus side learns that the core domain is in reset from a flag that the core domain clears, passed through a two-flop synchronizer on ``hclk``. The minimum lengths follow from the handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Reset
+     - What must finish before release
+     - Time
+     - Minimum
+   * - ``rst_n``
+     - core flag cleared (one core cycle), seen on ``hclk`` (three ``hclk`` cycles), waiting access ended and its request withdrawn (one ``hclk`` cycle). Otherwise the core would perform a request already answered with ERROR.
+     - 21 ns
+     - 32 ``clk_core`` cycles (30.1 ns)
+   * - ``hresetn``
+     - the core side finishes its longest operation (a SWAP check, 96 core cycles), sees the request withdrawn (three core cycles), and its dropped acknowledge reaches ``hclk`` (three ``hclk`` cycles). Otherwise the bus side would take a stale acknowledge for a new request.
+     - 108 ns
+     - 24 ``hclk`` cycles (120 ns)
+
+The minimums leave about 9 ns of margin for ``rst_n`` and 12 ns for ``hresetn``.
+
+A reset of ``rst_n`` alone clears the three synchronous domains and leaves the bus side running, so accesses get ERROR until the bus side sees the core out of reset. A reset of ``hresetn`` alone leaves the streams running. The interface document gives what you see in each case.
+
+Sync and restart
+================
+
+The port register captures ``sync`` on edge E0. The dividers are then brought into phase by holding a level, never by shortening one, so no runt pulse reaches the divided trees, and from E0+8 both divided clocks rise on the edges E0+8+4k. ``sdm_clocks`` issues a one-cycle restart pulse in the core domain, timed so that the scheduler issues frame 0 slot 0 on E0+16. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. Every stream restarts at frame 0, which sets its first pass to zero states, empties its gather, read-word and queue entries, and discards its packer buffers.
+
+A stream that a swap enables, or that a restart request names, restarts at the start of the target frame in the same way, except that its pending egress word is still sent. Its trim register is copied to its working trim at that moment. Because the channelizer restarts its numbering at the same frame and sends no beat before it is due, the first new beat of stream s is due at its pass 1, at least 8 cycles into the frame. A beat that the port register captures on the frame's first edge or the next one was sent before the frame began, so it belongs to the old numbering and is dropped. Passes with ``n < 0`` take fill samples of 0, and the stream's first egress word holds its passes 0 to 15.
+
+A sync restarts the slot counter at an arbitrary point of the table, where a stream could come back sooner than 8 slots. Discarding the passes in flight and taking zero states in every first pass keeps the loop free of that hazard.
+
+Requests with a target frame
+============================
+
+A SWAP, FLIP or RESTART write carries a 16-bit target frame. The scheduler checks it in the core domain when it arrives and keeps the bus waiting until the check completes. A frame lasts 60.24 ns, so the acceptance window of 1 to 32767 frames ahead reaches 1.97 ms into the future. A target outside it is either past or too far to tell from a past one in a 16-bit counter, and is refused at once. An accepted request therefore always takes effect, and the bus never waits for a frame.
+
+The swap spacing check walks the 78 entries ``ACTIVE[57..63]``, ``SHADOW[0..63]``, ``SHADOW[0..6]`` one per core cycle, keeping for each stream the position of its last appearance, and fails when a valid stream returns within 8 entries. It fits the 96 core cycles that the interface document allows. While a swap is armed the shadow table cannot change, and while a flip is armed the inactive sets of its streams cannot change, because such writes get an immediate ERROR. An armed swap always finds the table it checked.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.6 to 1, long from west to east, sized at the first synthesis for 54% utilization, counting cells and macros over the core area. The 12 macros take 4,916 um\ :sup:`2` (4 banks of 16.72 x 42 um, 3 state macros of 8.36 x 28 um, 5 coefficient and packer macros of 8.36 x 33.6 um). With the plan's 8,000 um\ :sup:`2` of cells the core is 23,920 um\ :sup:`2`, about 195 by 122 um. The write queue of 97 words holds about 7,200 flops (64 data bits, stream and word index per entry), which the plan's cell estimate did not include. At the SDFHx1 area of 0.36 um\ :sup:`2`, and with its multiplexers, it adds roughly 3,500 um\ :sup:`2` of cells, so the core grows to about 220 by 138 um and the west region to about 100 um. Signals route on M1 to M7, and M8 and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - west, x up to about 100 um
+     - ingress pins and registers at mid height, alignment banks in pairs at the north-west and south-west corners, the gather, read-word and queue logic between and around the pair channels, the divide-by-2
+   * - centre
+     - the loop, with the coefficient macros in facing pairs along the north edge, the state macros along the south edge and the multipliers and adders between them
+   * - east
+     - packer macro with its pins facing the loop, the clustered ``clk_quarter`` registers, egress pins, the divide-by-4
+   * - north band
+     - AHB slave and registers, near the coefficient macros they write
+   * - south edge
+     - scan pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``clk_core``, ``rst_n``, ``sync``, ``ing_*``
+     - west
+     - ingress at mid height
+   * - ``egr_*``
+     - east
+     - beside the packer
+   * - ``hclk``, ``hresetn``, ``ahb_*``, ``irq``
+     - north
+     - near the register logic
+   * - ``scan_*``
+     - south
+     - spread along the edge
+
+Every macro has its pins on one vertical edge on M4, so it is placed in R0 or MY with the pin edge facing a channel of logic, never the die edge or another macro's back. A pair shares one channel between its two pin edges. The fakeregfile pins are 96 nm apart, so each channel is wide enough to buffer about 200 nets. Macros are placed by script from queries on the netlist, with halos and placement blockages that keep the channel mouths free. The alignment logic would fill a 60 um west band to 63% before halos, so the floorplan check in CI reports utilization by region as well as for the whole core.
+
+Power
+=====
+
+M1 and M2 carry the row rails. M5 and M6 straps form the core grid and cross the macros' M4 supply pins, sparse M7 straps link M6 to M8, and M8 and M9 form the top grid. The block's supply pins are its M9 straps. In the hub those straps meet the bump array, so IR drop is analysed with a feed point every 50 um along each M9 strap. The static drop must stay within 3% of the supply (18.9 mV) on each rail, which is this block's share of the hub's budget.
+
+Each macro is counted at 2 mW, 24 mW for the 12. The kit's macro views carry placeholder clock-pin energy of about 2.9 mW per clock pin at 1.0625 GHz, which would add to the 2 mW, so power and IR are run with copies of the macro views made at run time outside the repository without power tables. The cell power comes from the workload run's activity. Power and IR figures are therefore estimates, and the macro timing, from a typical view only, carries a 10% derate with the 218 ps clock-to-output timed as 240 ps.
+
+Timing budget
+=============
+
+LVT is the base flavor for flops, clock buffers and logic, and SLVT is used only where a path needs it, within 35% of cells. At SS an LVT scan flop (SDFHx1) takes about 84 ps from clock to output and 25 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at SS
+   * - core flop to core flop
+     - 941 ps less 28 ps uncertainty, 109 ps of flop overhead and the 5% derate leaves about 730 ps of logic, less local skew
+   * - macro read to register
+     - 941 ps less 240 ps clock-to-output leaves about 600 ps, so macro outputs are registered before the multipliers
+   * - 24 x 18 multiply
+     - split after the compression tree over two cycles
+   * - ingress pin to ``clk_half`` register
+     - 1882 ps less 750 ps outside
+   * - ``clk_half`` register to ``clk_core`` register
+     - one core period, 941 ps, less the divider offset within the 80 ps skew budget
+   * - packer read to egress pin
+     - 3765 ps less 1700 ps outside holds the macro read and the egress register in one quarter cycle
+   * - AHB
+     - 2.5 ns outside on each side of the 5 ns period, so inputs and outputs are registered at the north edge
+
+At RVT a core cycle would leave about 650 ps, and the first multiplier stage would not fit. The core-to-half and half-to-core paths at the west edge are short, so hold at FF is repaired with delay cells on the data side.
+
+Verification
+============
+
+A bit-exact reference model follows this specification and the interface document. The testbench, written from them by an author other than the RTL's, checks every egress word and register read against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - sustained full table, prints ``FIGURE samples_per_cycle``
+   * - ``test=swaps``
+     - table and coefficient swaps late in a frame and at a target frame, writes while a swap or flip is armed
+   * - ``test=trim_edges``
+     - trims 0 and 63, an 8-slot stream beside the longest read run on one bank, a 2-slot stream among single-slot streams
+   * - ``test=restart_trim``
+     - streams removed and restored by swaps, RESTART requests, trims changed in traffic
+   * - ``test=overload``
+     - loop overload and its sticky bit
+   * - ``test=resets``
+     - each reset alone in mid-traffic and at its minimum length, an access in the first cycle after each reset
+   * - ``test=sync_traffic``
+     - sync in mid-traffic with requests armed
+   * - ``test=egress_burst``
+     - 56 single-slot streams completing together beside an 8-slot stream
+   * - ``test=latency``
+     - 20 resets with sync at random offsets, prints ``FIGURE latency_spread_cycles``
+   * - ``test=ahb_errors``
+     - refused requests, bad sizes and addresses, accesses while the core is in reset
