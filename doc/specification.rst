@@ -92,9 +92,9 @@ A pass takes the signed 16-bit sample x and the signed 16-bit dither d of its sl
 2. v = clamp(q >>> 20, -8, 7), the 4-bit output
 3. m1\ :sub:`i` = (r\ :sub:`i` * a\ :sub:`i`) >>> 16, m2\ :sub:`0` = (b * (x * 256)) >>> 16, and m2\ :sub:`i` = (f\ :sub:`i` * a\ :sub:`i-1`) >>> 16 for i = 1 to 3
 4. fb\ :sub:`i` = (k\ :sub:`i` * v) * 16
-5. u\ :sub:`i` = m1\ :sub:`i` - b\ :sub:`i` + m2\ :sub:`i` - fb\ :sub:`i`
-6. The pass overloads if any u\ :sub:`i` is above 2\ :sup:`23` - 1, below -2\ :sup:`23`, or larger in magnitude than L * 64.
-7. On overload every new state is 0 and the stream's OVERLOAD bit is set. Otherwise a\ :sub:`i` becomes u\ :sub:`i` and b\ :sub:`i` becomes the old a\ :sub:`i`.
+5. u\ :sub:`i` = m1\ :sub:`i` - b\ :sub:`i` + m2\ :sub:`i` and w\ :sub:`i` = a\ :sub:`i` - fb\ :sub:`i`
+6. The pass overloads if any u\ :sub:`i` or w\ :sub:`i` is above 2\ :sup:`23` - 1, below -2\ :sup:`23`, or larger in magnitude than L * 64.
+7. On overload every new state is 0 and the stream's OVERLOAD bit is set. Otherwise a\ :sub:`i` becomes u\ :sub:`i` and b\ :sub:`i` becomes w\ :sub:`i`.
 8. v goes to the packer in either case.
 
 The dither comes from a 23-bit LFSR, which steps on every core edge, idle slots included, with next value ``{L[21:0], L[22] ^ L[17]}``. It holds 1 on the edge that issues frame 0 slot 0, and the dither of a pass is ``L[15:0]`` of its issue edge, taken as signed.
@@ -118,11 +118,15 @@ Worked example. Take r = (100000, -90000, 80000, -70000), b = 65536, f = (65536,
    * - fb
      - 131072, 65536, 32768, 16384
    * - u
-     - 3655126, 2021109, -385357, -5929996
+     - 3786198, 2086645, -352589, -5913612
+   * - w
+     - 868928, -565536, 217232, 2983616
    * - overload
-     - none, because the largest magnitude (5929996) is within both limits
+     - none, because the largest magnitude (5913612) is within both limits
 
-The new states are a = (3655126, 2021109, -385357, -5929996) and b = (1000000, -500000, 250000, 3000000), and the pass emits 2. Note that m1\ :sub:`3` rounds from -3204345.7 down to -3204346.
+The new states are a = (3786198, 2086645, -352589, -5913612) and b = (868928, -565536, 217232, 2983616), and the pass emits 2. Note that m1\ :sub:`3` rounds from -3204345.7 down to -3204346.
+
+The output is fed back into the b states, not the a states. With b\ :sub:`i` taking the old a\ :sub:`i` unchanged, the closed loop's state matrix would have a determinant of 1 for any coefficients, and no stable noise transfer function could be built. With the feedback in the b states the determinant is 1 - k\ :sub:`3`, and the coefficients of the testbench place every closed-loop pole within a radius of 0.92.
 
 The loop is pipelined over eight edges. A pass issued on edge t reads its states on edge t and writes them on edge t+7.
 
@@ -340,7 +344,7 @@ Resets
 
 ``rst_n`` feeds three synchronizers, for the ``clk_core``, ``clk_half`` and ``clk_quarter`` domains, and ``hresetn`` one for ``hclk``. Each asserts at once and releases on the second edge of its own clock. Apart from the synchronizers, flops have synchronous resets, because the kit's scan flops have no asynchronous reset. ``scan_mode`` holds every synchronizer output inactive.
 
-While the core domain is in reset the dividers hold phase 0. They start on the first core edge after the core domain leaves reset, and the ``clk_half`` and ``clk_quarter`` domains leave reset on the second edge of their own clock, so each divided domain sees at least one running clock edge in reset.
+The dividers keep running while ``rst_n`` is low, so the divided domains see clock edges while their resets are asserted and the egress registers are cleared in reset. On the three core edges after the core domain leaves reset the dividers park at phase 0, by holding a level and never by shortening one, and then start. Both divided clocks first rise four core edges after the core reset is released, and the ``clk_half`` and ``clk_quarter`` domains leave reset on the second edge of their own clock after that.
 
 The bus side learns that the core domain is in reset from a flag that the core domain clears, passed through a two-flop synchronizer on ``hclk``. The minimum lengths follow from the handshake.
 
