@@ -14,6 +14,7 @@
     "rtl/sdm_reset_sync.sv",
     "rtl/sdm_clocks.sv",
     "rtl/sdm_ingress.sv",
+    "rtl/sdm_prefix_adder.sv",
     "rtl/sdm_multiplier.sv",
     "rtl/sdm_quantizer.sv",
     "rtl/sdm_regfile_128x64.sv",

@@ -63,7 +63,6 @@ module sdm_loop #(
   logic [1:0]  digit_one;
   logic [1:0]  digit_two;
   logic [1:0]  digit_negative;
-  logic [1:0]  digit_negative_next;
   logic [NUM_SECTIONS-1:0] section_overload;
   logic        overload;
 
@@ -233,7 +232,6 @@ module sdm_loop #(
       .digit_one           (digit_one),
       .digit_two           (digit_two),
       .digit_negative      (digit_negative),
-      .digit_negative_next (digit_negative_next),
       .limit               (stage_limit[5]),
       .clear               (stage_overload),
       .overload            (section_overload[i]),
@@ -256,8 +254,7 @@ module sdm_loop #(
     .value               (value),
     .digit_one           (digit_one),
     .digit_two           (digit_two),
-    .digit_negative      (digit_negative),
-    .digit_negative_next (digit_negative_next)
+    .digit_negative      (digit_negative)
   );
 
   assign overload = |section_overload;

@@ -15,7 +15,6 @@ module sdm_multiplier #(
 
   localparam int DIGITS = MULTIPLIER_WIDTH / 2;
   localparam int ROWS = DIGITS + 2;
-  localparam int KEPT_WIDTH = PRODUCT_WIDTH - SHIFT;
 
   // Each partial product enters with its sign bit inverted, and this constant
   // stands for the sign extensions of all of them. It must stay clear of the
@@ -71,6 +70,10 @@ module sdm_multiplier #(
   logic [PRODUCT_WIDTH-1:0]      tree [TREE_ROWS];
   logic [PRODUCT_WIDTH-1:0]      sum_row;
   logic [PRODUCT_WIDTH-1:0]      carry_row;
+  // The sum bits below SHIFT are never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PRODUCT_WIDTH-1:0]      total;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign multiplier_bits = {multiplier, 1'b0};
   assign single = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
@@ -138,9 +141,19 @@ module sdm_multiplier #(
     carry_row <= tree[row_base(LEVELS)+1];
   end
 
-  // Add them and register the kept bits
+  // Add them and register the kept bits. The adder spans the dropped bits as
+  // well, because their carry reaches the kept ones.
+  sdm_prefix_adder #(
+    .WIDTH (PRODUCT_WIDTH)
+  ) u_adder (
+    .a        (sum_row),
+    .b        (carry_row),
+    .carry_in (1'b0),
+    .sum      (total)
+  );
+
   always_ff @(posedge clk) begin
-    product <= KEPT_WIDTH'((sum_row + carry_row) >> SHIFT);
+    product <= total[PRODUCT_WIDTH-1:SHIFT];
   end
 
 endmodule

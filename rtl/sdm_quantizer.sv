@@ -9,8 +9,7 @@ module sdm_quantizer (
   output logic [3:0]  value,
   output logic [1:0]  digit_one,
   output logic [1:0]  digit_two,
-  output logic [1:0]  digit_negative,
-  output logic [1:0]  digit_negative_next
+  output logic [1:0]  digit_negative
 );
 
   logic [4:0]  level;
@@ -36,17 +35,17 @@ module sdm_quantizer (
   // Clamp -9 and 8 into the 4-bit range
   assign clamped = (level[4] == level[3]) ? level[3:0] : {level[4], {3{level[3]}}};
 
-  // Recode -v into two radix-4 digits for the feedback. The negation bits
-  // also leave unregistered, because the sections add them a stage early.
-  assign digit_negative_next = ~{clamped[3], clamped[1]};
+  // Recode -v into two radix-4 digits for the feedback. The digits leave
+  // unregistered, because the sections select their feedback rows a stage
+  // early. This keeps the wide fanout out of the b update stage.
+  assign digit_one[0] = clamped[0];
+  assign digit_two[0] = clamped[1] & ~clamped[0];
+  assign digit_one[1] = clamped[2] ^ clamped[1];
+  assign digit_two[1] = (clamped[3] & ~clamped[2] & ~clamped[1]) | (~clamped[3] & clamped[2] & clamped[1]);
+  assign digit_negative = ~{clamped[3], clamped[1]};
 
   always_ff @(posedge clk) begin
     value <= clamped;
-    digit_one[0] <= clamped[0];
-    digit_two[0] <= clamped[1] & ~clamped[0];
-    digit_one[1] <= clamped[2] ^ clamped[1];
-    digit_two[1] <= (clamped[3] & ~clamped[2] & ~clamped[1]) | (~clamped[3] & clamped[2] & clamped[1]);
-    digit_negative <= digit_negative_next;
   end
 
 endmodule

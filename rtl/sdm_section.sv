@@ -13,7 +13,6 @@ module sdm_section (
   input  logic [1:0]  digit_one,
   input  logic [1:0]  digit_two,
   input  logic [1:0]  digit_negative,
-  input  logic [1:0]  digit_negative_next,
   input  logic [17:0] limit,
   input  logic        clear,
   output logic        overload,
@@ -31,17 +30,20 @@ module sdm_section (
   logic        coupling_zero_stage [2:3];
   logic [26:0] resonator_term;
   logic [26:0] coupling_term;
-  logic [17:0] feedback_stage [2:4];
+  logic [17:0] feedback_stage [2:3];
   logic [26:0] sum;
+  logic [26:0] term_sum;
   logic [18:0] partial [2];
   logic [26:0] offset_row;
   logic [26:0] a_offset;
+  logic [26:0] a_offset_sum;
   logic [26:0] low_row;
   logic [26:0] high_row;
   logic [26:0] row_sum;
   logic [25:0] row_majority;
   logic [26:0] a_update;
   logic [26:0] b_update;
+  logic [26:0] b_update_sum;
   logic [23:0] a_update_stage6;
   logic [23:0] b_update_stage6;
   logic [26:0] limit_scaled;
@@ -80,7 +82,6 @@ module sdm_section (
     a_stage[3] <= a_stage[2];
     feedback_stage[2] <= feedback;
     feedback_stage[3] <= feedback_stage[2];
-    feedback_stage[4] <= feedback_stage[3];
     state_zero_stage[2] <= state_zero;
     state_zero_stage[3] <= state_zero_stage[2];
     coupling_zero_stage[2] <= coupling_zero;
@@ -93,24 +94,45 @@ module sdm_section (
   assign coupling_term = coupling_zero_stage[3] ? 27'b0 : {coupling_product[25], coupling_product};
 
   // Add the products and the 1 that completes -b
+  sdm_prefix_adder #(
+    .WIDTH (27)
+  ) u_term_adder (
+    .a        (resonator_term),
+    .b        (coupling_term),
+    .carry_in (!state_zero_stage[3]),
+    .sum      (term_sum)
+  );
+
   always_ff @(posedge clk) begin
-    sum <= resonator_term + coupling_term + 27'(!state_zero_stage[3]);
+    sum <= term_sum;
   end
 
   // Add the sign constant and the negation bits of the feedback rows to a
   // a stage early, so that the b update has only three rows to compress
-  assign offset_row = FEEDBACK_CORRECTION | {20'b0, digit_negative_next[1], 1'b0, digit_negative_next[0], 4'b0};
+  assign offset_row = FEEDBACK_CORRECTION | {20'b0, digit_negative[1], 1'b0, digit_negative[0], 4'b0};
+
+  sdm_prefix_adder #(
+    .WIDTH (27)
+  ) u_offset_adder (
+    .a        ({{3{a_stage[3][23]}}, a_stage[3]}),
+    .b        (offset_row),
+    .carry_in (1'b0),
+    .sum      (a_offset_sum)
+  );
 
   always_ff @(posedge clk) begin
-    a_offset <= {{3{a_stage[3][23]}}, a_stage[3]} + offset_row;
+    a_offset <= a_offset_sum;
   end
 
-  // Select k times each digit of -v
+  // Select k times each digit of -v and register the rows
   for (genvar j = 0; j < 2; j++) begin : g_digit
     logic [18:0] selected;
 
-    assign selected = ({19{digit_one[j]}} & {feedback_stage[4][17], feedback_stage[4]}) | ({19{digit_two[j]}} & {feedback_stage[4], 1'b0});
-    assign partial[j] = selected ^ {19{digit_negative[j]}};
+    assign selected = ({19{digit_one[j]}} & {feedback_stage[3][17], feedback_stage[3]}) | ({19{digit_two[j]}} & {feedback_stage[3], 1'b0});
+
+    always_ff @(posedge clk) begin
+      partial[j] <= selected ^ {19{digit_negative[j]}};
+    end
   end
 
   // Place the rows at weight 16 and 64 with their sign bits inverted
@@ -121,10 +143,19 @@ module sdm_section (
   assign row_sum = a_offset ^ low_row ^ high_row;
   assign row_majority = (a_offset[25:0] & low_row[25:0]) | (a_offset[25:0] & high_row[25:0]) | (low_row[25:0] & high_row[25:0]);
 
+  sdm_prefix_adder #(
+    .WIDTH (27)
+  ) u_update_adder (
+    .a        (row_sum),
+    .b        ({row_majority, 1'b0}),
+    .carry_in (1'b0),
+    .sum      (b_update_sum)
+  );
+
   // Register both updates
   always_ff @(posedge clk) begin
     a_update <= sum;
-    b_update <= row_sum + {row_majority, 1'b0};
+    b_update <= b_update_sum;
   end
 
   // Detect overload of either update against the 24-bit range and against L 64.
