@@ -233,7 +233,7 @@ Egress
 
 An egress word is one ``clk_quarter`` cycle with ``egr_tvalid`` high. ``egr_tdest`` names the stream, and ``egr_tdata`` carries sixteen consecutive 4-bit two's complement outputs of it, the oldest in bits [3:0]. The first word after a restart of a stream holds the outputs of its passes 0 to 15, whatever samples those passes took. While ``egr_tvalid`` is low, ``egr_tdest`` and ``egr_tdata`` keep the values of the last word sent (0 after reset).
 
-Each stream has two word buffers. A word that is complete becomes pending and the stream's next outputs go to its other buffer. In each ``clk_quarter`` cycle the block sends at most one pending word, from the pending stream with the most slots in the active table and then the lowest stream number. A word whose last output is written on core edge ``t`` can be sent from the first ``clk_quarter`` edge after ``t``.
+Each stream has two word buffers. A word that is complete becomes pending and the stream's next outputs go to its other buffer. In each ``clk_quarter`` cycle the block sends at most one pending word, from the pending stream with the most slots in the active table and then the lowest stream number. A word whose last pass is issued on core edge ``t`` joins the arbitration on the first ``clk_quarter`` edge at or after ``t + 16``. The word granted on a ``clk_quarter`` edge ``Q`` is driven with ``egr_tvalid`` high from edge ``Q + 8``, two ``clk_quarter`` cycles later. With no other word pending, a word whose last pass is issued on a ``clk_quarter`` edge therefore appears 24 core cycles after that edge.
 
 When a word completes while the stream's other buffer is still pending, the new word is dropped and the stream's OVERRUN bit is set. The egress bandwidth is four times the average need, and the specification shows that no word overruns under any valid table.
 
@@ -243,6 +243,8 @@ Register access
 The block is an AHB-Lite slave on ``hclk``. It takes only 32-bit transfers (``ahb_hsize`` = 3'b010) at word-aligned addresses. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 An access to ID completes with no wait state. Every other register lives in the core domain, and the bus waits with ``ahb_hreadyout`` low while the access crosses and is performed. The number of wait states is not fixed. A SWAP write, whose table check reads 78 entries, completes within 96 core cycles of reaching the core domain plus the crossing both ways.
+
+In the core domain each access is performed on one core edge. A read returns the state that the block held before that edge, and a write or request takes effect on it. The timing rules below count from that edge.
 
 An ERROR response takes two cycles. In the first ``ahb_hresp`` is high and ``ahb_hreadyout`` low, and in the second both are high. A transfer that gets an ERROR changes nothing. These transfers get an ERROR:
 
@@ -425,16 +427,37 @@ Requests with a target frame
 SWAP, FLIP and RESTART are requests for a frame. The block checks a request when it reaches the core domain and accepts it only if all of these hold:
 
 * no request of the same kind is armed,
-* ``(target - F) mod 65536`` is between 1 and 32767, where ``F`` is the frame in progress when the check completes (0 from a sync until frame 1 begins),
+* ``(target - F) mod 65536`` is between 1 and 32767, where ``F`` is the frame counter just after the edge on which the check completes,
 * for a swap, no valid stream appears twice within any 8 consecutive entries of the sequence ``ACTIVE[57..63]``, ``SHADOW[0..63]``, ``SHADOW[0..6]``.
 
-An accepted request is armed and the write completes with OKAY. A refused one completes with ERROR and arms nothing. An armed request takes effect on the edge that issues slot 0 of its target frame, and every pass of that frame sees its effect.
+An accepted request is armed and the write completes with OKAY. A refused one completes with ERROR and arms nothing. An armed request takes effect at the start of its target frame, and every pass of that frame sees its effect, from slot 0 on.
 
 * A swap copies the shadow table into the active table. The shadow table keeps its contents.
 * A flip toggles the active set of every stream in the flip mask as it was when the request was written.
 * A restart restarts every stream in the restart mask as it was when the request was written.
 
 You give the channelizer the same target frame for a swap, so that both switch on the same frame.
+
+The block acts on a frame's requests two edges before it issues the frame's slot 0. With ``I`` the edge that issues slot 0 of frame ``F`` (``I = E0 + 16 + 64 F``), the edges around a frame start are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - I - 3
+     - Last edge on which a request for frame ``F`` can complete and be accepted.
+   * - I - 2
+     - The frame counter steps to ``F`` (STATUS[31:16]). An armed swap copies the table, and SLOTS, ACTIVE and the egress priorities change. An armed swap or restart is no longer armed. Accesses performed from I - 1 on see these changes, and SHADOW writes from I - 1 on are accepted.
+   * - I - 1
+     - The active sets of a flip toggle. ACTIVE_SET reads from I on return the new sets.
+   * - I
+     - Slot 0 of frame ``F`` is issued, and the streams that restart begin their pass numbering.
+   * - I + 30
+     - Last edge on which the flip of frame ``F`` still counts as armed: STATUS[1] is set, FLIP returns its target, a FLIP request is refused and a COEF write to a stream of its mask gets ERROR. From I + 31 on it is no longer armed.
+
+A flip stays armed until I + 30 so that no COEF write can reach the set that passes issued before the flip are still reading.
 
 Stream restart
 ==============
@@ -444,7 +467,7 @@ A stream restarts at the start of a frame in three cases: at frame 0 after a syn
 * its pass and beat numbering start again at 0 and its trim becomes the value of TRIM[s],
 * its first pass uses loop states of 0,
 * every sample and word of ``s`` still held in the block is discarded, and its partial egress word is discarded,
-* a beat of ``s`` is new if the port register captures it at or after core edge ``B + 2``, where ``B`` is the edge that begins frame ``F``. Older beats not yet stored are dropped.
+* a beat of ``s`` is new if the port register captures it at or after core edge ``I + 2``, where ``I`` is the edge that issues slot 0 of frame ``F``. A beat captured on ``I`` was sent before the frame began, so it belongs to the old numbering and is dropped with the other beats not yet stored.
 
 A pending egress word of ``s`` is still sent at a restart by enable or request. A sync discards pending words as well.
 
@@ -455,7 +478,9 @@ The channelizer must restart the stream's beat numbering at the same frame, so y
 Sync
 ====
 
-A sync restarts every stream at frame 0 and sets the frame counter to 0. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. The first new beat is the first one that the port register captures on or after edge E0+18. Every armed request is dropped and its dropped bit in STATUS is set. Registers, tables, trims and coefficients keep their values.
+A sync restarts every stream at frame 0 and sets the frame counter to 0. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. The first new beat is the first one that the port register captures on or after edge E0+18. Registers, tables, trims and coefficients keep their values.
+
+The block sees the sync on edge E0+2. An armed request whose frame starts on or after E0+4 (so that E0 is at most I - 4) is dropped and its dropped bit in STATUS is set. One whose frame starts by E0+3 has already taken effect and is not reported. A request that completes on or before E0+2 is also dropped. Egress words that are pending and not granted by E0+2, and words completed by passes issued before the sync, are discarded. A word granted on or before E0+2 is still sent.
 
 Resets
 ======
@@ -472,7 +497,7 @@ Resets
      - The core, ``clk_half`` and ``clk_quarter`` domains are reset. Ingress beats are ignored, egress is idle, and AHB accesses except ID get ERROR until the bus side sees the core out of reset. You must give a sync before traffic.
    * - ``hresetn``
      - 24 ``hclk`` cycles
-     - The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low, and ``irq`` is low. Streams keep running and core registers keep their values. A write that was in flight when ``hresetn`` was asserted may or may not be performed.
+     - The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low, and ``irq`` is low. Streams keep running and core registers keep their values. A write that was in flight when ``hresetn`` was asserted may or may not be performed. A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` is released is performed.
 
 You can assert either reset at any time and release it after its minimum length. A reset must be held at least that long to clear every handshake between the domains.
 
@@ -488,19 +513,17 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Requests that meet
      - Outcome
    * - AHB write to SHADOW while a swap is armed
-     - ERROR at once, nothing written. Writes complete with OKAY again from the target frame's start.
+     - ERROR at once, nothing written. Writes performed from I - 1 of the target frame on complete with OKAY.
    * - COEF write to a stream in an armed flip's mask
-     - ERROR at once, nothing written. Writes to other streams are performed.
+     - ERROR at once, nothing written, up to I + 30 of the flip's frame. Writes to other streams are performed.
    * - FLIP_MASK or RESTART_MASK write while that request is armed
      - The register is written. The armed request keeps the mask it was given.
-   * - COEF write performed on the edge a flip of that stream takes effect
-     - The write goes to the set that is inactive after the flip. A pass reading the stream's coefficients on that edge gets the old values.
    * - Request while another request of its kind is armed
      - ERROR, the armed request stays.
    * - Swap, flip and restart armed for the same frame
      - All take effect on the same edge. A stream enabled by the swap restarts.
    * - Sync while requests are armed
-     - All armed requests are dropped and their dropped bits set. A request armed after E0 is kept.
+     - Requests whose frame starts after E0+3 are dropped and their dropped bits set, as given in Sync. A request that completes after E0+2 is kept.
    * - TRIM write while the stream runs
      - The register reads back the new value at once. The stream keeps its old trim until its next restart.
    * - TRIM write and that stream's restart
@@ -517,5 +540,5 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Decided by the capture edge, as given in Stream restart.
    * - Sticky bit set and cleared by a W1C write on one edge
      - The bit stays set.
-   * - Read of ACTIVE, SLOTS or ACTIVE_SET on the edge a swap or flip takes effect
-     - A read performed on or after that edge returns the new value.
+   * - Read of ACTIVE, SLOTS or ACTIVE_SET as a swap or flip takes effect
+     - ACTIVE and SLOTS reads performed from I - 1 on, and ACTIVE_SET reads from I on, return the new values.

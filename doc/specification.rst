@@ -251,6 +251,8 @@ A stream has at most one pending word at a time, so at most 64 words are ever pe
 
 Take 56 single-slot streams whose words complete in the same frame beside one 8-slot stream. In first-come order the 8-slot stream's word would wait behind up to 56 words, that is 56 quarter cycles, and the stream would complete its next word after 32 and overrun. With the rate-first order the 8-slot word waits at most for the word being sent, and the burst of 56 drains in at most 58 quarter cycles, counting two words of the 8-slot stream, against 256 for the single-slot streams.
 
+A word's last pass leaves the loop 13 edges after its issue edge t, 6 in the alignment and 7 in the loop. The packer registers the output, writes the nibble and marks the word pending, and the arbiter, which samples the pending flags on ``clk_quarter``, can grant the word from the first ``clk_quarter`` edge at or after t + 16. The packer macro is read on the next ``clk_quarter`` edge and the egress register loads on the one after, so ``egr_tvalid`` rises two ``clk_quarter`` cycles after the grant.
+
 In general a stream with n slots waits only for streams with at least n slots, at most 64/n of them. Each of those has one word pending when the wait starts, and they complete new words at no more than a quarter of the egress rate in all. A word therefore waits at most 4/3 (64/n + 1) quarter cycles, which is 12 for 8 slots and 87 for one slot. That is well inside the refill time of every slot count, so no word overruns under any valid table.
 
 Clocks
@@ -374,6 +376,8 @@ Sync and restart
 
 The port register captures ``sync`` on edge E0. The dividers are then brought into phase by holding a level, never by shortening one, so no runt pulse reaches the divided trees, and from E0+8 both divided clocks rise on the edges E0+8+4k. ``sdm_clocks`` issues a one-cycle restart pulse in the core domain, timed so that the scheduler issues frame 0 slot 0 on E0+16. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. Every stream restarts at frame 0, which sets its first pass to zero states, empties its gather, read-word and queue entries, and discards its packer buffers.
 
+The restart pulse reaches the scheduler and the packer on E0+2. From then until the first outputs of frame 0 reach the packer, 14 edges after slot 0 is issued, the packer grants no egress word and marks every pending word as sent. Words that were pending on E0+2, and words that the passes still in flight complete, are therefore discarded, while a word granted on or before E0+2 is still sent.
+
 A stream that a swap enables, or that a restart request names, restarts at the start of the target frame in the same way, except that its pending egress word is still sent. Its trim register is copied to its working trim at that moment. Because the channelizer restarts its numbering at the same frame and sends no beat before it is due, the first new beat of stream s is due at its pass 1, at least 8 cycles into the frame. A beat that the port register captures on the frame's first edge or the next one was sent before the frame began, so it belongs to the old numbering and is dropped. Passes with ``n < 0`` take fill samples of 0, and the stream's first egress word holds its passes 0 to 15.
 
 A sync restarts the slot counter at an arbitrary point of the table, where a stream could come back sooner than 8 slots. Discarding the passes in flight and taking zero states in every first pass keeps the loop free of that hazard.
@@ -383,7 +387,11 @@ Requests with a target frame
 
 A SWAP, FLIP or RESTART write carries a 16-bit target frame. The scheduler checks it in the core domain when it arrives and keeps the bus waiting until the check completes. A frame lasts 60.24 ns, so the acceptance window of 1 to 32767 frames ahead reaches 1.97 ms into the future. A target outside it is either past or too far to tell from a past one in a 16-bit counter, and is refused at once. An accepted request therefore always takes effect, and the bus never waits for a frame.
 
-The swap spacing check walks the 78 entries ``ACTIVE[57..63]``, ``SHADOW[0..63]``, ``SHADOW[0..6]`` one per core cycle, keeping for each stream the position of its last appearance, and fails when a valid stream returns within 8 entries. It fits the 96 core cycles that the interface document allows. While a swap is armed the shadow table cannot change, and while a flip is armed the inactive sets of its streams cannot change, because such writes get an immediate ERROR. An armed swap always finds the table it checked.
+The swap spacing check walks the 78 entries ``ACTIVE[57..63]``, ``SHADOW[0..63]``, ``SHADOW[0..6]`` one per core cycle, keeping for each stream the position of its last appearance, and fails when a valid stream returns within 8 entries. It answers 81 core edges after the request reaches the scheduler, within the 96 core cycles that the interface document allows. While a swap is armed the shadow table cannot change, and while a flip is armed the inactive sets of its streams cannot change, because such writes get an immediate ERROR. An armed swap always finds the table it checked.
+
+The scheduler reads the table two edges ahead of the slot it issues, because a slot descriptor passes two registers on its way out. With I the edge that issues slot 0 of the target frame, the frame counter steps on I - 2, a swapped table and its slot counts are copied and the armed swap or restart is cleared. On I - 1 a flip toggles the active sets. A check that completes on I - 2 already sees the new frame number and refuses a request for that frame, so the last accepted completion is I - 3. A sync reaches the scheduler on E0+2, so it drops only the requests whose frame begins after E0+3.
+
+A flip stays armed until I + 30. Passes issued just before I read their coefficients up to about I + 6, and the margin keeps every COEF write to the set that has just become inactive behind them. A stream's inactive set can therefore never be written while a pass still reads it.
 
 Floorplan
 =========
@@ -482,7 +490,7 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=trim_edges``
      - trims 0 and 63, an 8-slot stream beside the longest read run on one bank, a 2-slot stream among single-slot streams
    * - ``test=restart_trim``
-     - streams removed and restored by swaps, RESTART requests, trims changed in traffic
+     - streams removed and restored by swaps, RESTART requests, trims changed in traffic, an old beat captured on the edge that restarts its stream
    * - ``test=overload``
      - loop overload and its sticky bit
    * - ``test=resets``
@@ -492,6 +500,6 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=egress_burst``
      - 56 single-slot streams completing together beside an 8-slot stream
    * - ``test=latency``
-     - 20 resets with sync at random offsets, prints ``FIGURE latency_spread_cycles``
+     - 20 resets with sync at random offsets, prints ``FIGURE latency_spread_cycles`` and checks the latency against the egress timing
    * - ``test=ahb_errors``
      - refused requests, bad sizes and addresses, accesses while the core is in reset

@@ -11,6 +11,19 @@ WORD_NIBBLES = 16
 BEAT_VISIBLE = 4
 DROPPABLE_AT_SYNC = 2
 
+# scheduler timing around the edge I that issues slot 0 of a frame
+FRAME_STEP_LEAD = 2
+SWAP_CHECK_EDGES = 80
+FLIP_HOLD = 30
+SYNC_SEEN = 2
+SYNC_DROP_LEAD = 4
+
+# egress timing after the issue edge of a word's last pass
+EGRESS_JOIN = 16
+EGRESS_SEND = 8
+EGRESS_OVERRUN = 14
+EGRESS_SEEN = 5
+
 STATE_MAX = (1 << 23) - 1
 STATE_MIN = -(1 << 23)
 
@@ -112,8 +125,9 @@ def pack_word(nibbles):
 class Epoch:
     """Passes of one stream between two restarts."""
 
-    def __init__(self, stream, number, start_edge, trim, source):
+    def __init__(self, stream, number, start_edge, trim, source, sync_edge=None):
         self.stream = stream
+        self.sync_edge = sync_edge
         self.number = number
         self.start_edge = start_edge
         self.trim = trim
@@ -187,6 +201,7 @@ class Block:
         self.irq_enable = 0
         self.armed = {"swap": None, "flip": None, "restart": None}
         self.dropped = {"swap": False, "flip": False, "restart": False}
+        self.requests = []
         for kind in self.clears:
             self.clears[kind].append((edge, edge, (1 << NUM_STREAMS) - 1))
         self.sync_edge = None
@@ -200,7 +215,7 @@ class Block:
 
     def _open(self, stream, edge):
         self.epochs[stream].append(Epoch(stream, len(self.epochs[stream]), edge,
-                                         self.trim_register[stream], self.source))
+                                         self.trim_register[stream], self.source, self.sync_edge))
 
     def current(self, stream):
         return self.epochs[stream][-1] if self.epochs[stream] else None
@@ -217,14 +232,20 @@ class Block:
     def sync(self, edge):
         """Sync captured on core edge `edge` (E0)."""
         self.run_until(edge)
+        if self.sync_edge is not None:
+            frame = self.frame_at(edge + SYNC_DROP_LEAD - 1)
+            if self.frame_start_edge(frame) >= edge:
+                self._frame_start(frame, self.frame_start_edge(frame), restarts=False)
         for kind in self.armed:
             if self.armed[kind] is not None:
                 self.dropped[kind] = True
                 self.armed[kind] = None
+                self._end_request(kind, edge + SYNC_SEEN + 1)
         for stream in range(NUM_STREAMS):
             self._close(stream, "sync", edge)
-            self._open(stream, edge)
         self.sync_edge = edge
+        for stream in range(NUM_STREAMS):
+            self._open(stream, edge)
 
     # register writes that act at once
     def write_shadow(self, index, valid, stream):
@@ -250,8 +271,9 @@ class Block:
         else:
             self.restart_mask = mask
 
-    def flip_blocked(self, stream):
-        return self.armed["flip"] is not None and (self.armed["flip"][1] >> stream) & 1
+    def flip_blocked(self, stream, edge):
+        record = self._request_at("flip", edge)
+        return record is not None and (record["payload"] >> stream) & 1
 
     # requests with a target frame
     def request(self, kind, target, edge_first, edge_last=None):
@@ -272,27 +294,64 @@ class Block:
             else:
                 payload = self.restart_mask
             self.armed[kind] = (target & 0xFFFF, payload)
+            # every later access of the script comes after the answer, so it finds the request armed
+            self.requests.append({"kind": kind, "target": target & 0xFFFF, "payload": payload,
+                                  "first": edge_first, "end": None})
         return accepted
 
+    def _frame_counter(self, edge):
+        """Frame counter just after `edge`; it steps FRAME_STEP_LEAD edges before slot 0."""
+        return self.frame_at(edge + FRAME_STEP_LEAD)
+
     def _accepts(self, kind, target, edge):
-        if self.sync_edge is None:
+        check_start = edge - SWAP_CHECK_EDGES if kind == "swap" else edge
+        if self._request_at(kind, check_start) is not None or self._request_at(kind, edge) is not None:
             return False
-        armed = self.armed[kind]
-        if armed is not None and edge < self.frame_start_edge_of(armed[0]):
-            return False
-        distance = (target - self.frame_at(edge)) & 0xFFFF
+        distance = (target - self._frame_counter(edge)) & 0xFFFF
         if not 1 <= distance <= 32767:
             return False
         if kind == "swap" and not spacing_ok(self.active, self.shadow):
             return False
         return True
 
+    def _request_at(self, kind, edge):
+        """The request of a kind that an access performed on `edge` finds armed."""
+        for record in self.requests:
+            if record["kind"] == kind and record["first"] <= edge < self._request_end(record):
+                return record
+        return None
+
+    def _request_end(self, record):
+        """First edge on which an access no longer finds the request armed."""
+        if record["end"] is not None:
+            return record["end"]
+        start = self.frame_start_edge_of(record["target"])
+        return start + FLIP_HOLD + 1 if record["kind"] == "flip" else start - FRAME_STEP_LEAD + 1
+
+    def _end_request(self, kind, edge):
+        for record in self.requests:
+            if record["kind"] == kind and record["end"] is None:
+                record["end"] = edge
+
+    def armed_window(self, kind, edge_first, edge_last):
+        """Armed target seen by an access performed between two edges, and whether it is certain."""
+        seen = set()
+        for record in self.requests:
+            if record["kind"] != kind:
+                continue
+            end = self._request_end(record)
+            if record["first"] <= edge_first and edge_last < end:
+                return record["target"], True
+            if record["first"] <= edge_last and edge_first < end:
+                seen.add(record["target"])
+        return (None, False) if seen else (None, True)
+
     def frame_start_edge_of(self, frame16):
         now = self.frame_at(self.edge)
         return self.frame_start_edge(now + ((frame16 - now) & 0xFFFF))
 
     # frame boundary
-    def _frame_start(self, frame, edge):
+    def _frame_start(self, frame, edge, restarts=True):
         restart = set()
         swap = self.armed["swap"]
         if swap is not None and swap[0] == frame & 0xFFFF:
@@ -301,17 +360,20 @@ class Block:
             after = slot_counts(self.active)
             restart |= {s for s in range(NUM_STREAMS) if before[s] == 0 and after[s] > 0}
             self.armed["swap"] = None
+            self._end_request("swap", edge - FRAME_STEP_LEAD + 1)
         flip = self.armed["flip"]
         if flip is not None and flip[0] == frame & 0xFFFF:
             for stream in range(NUM_STREAMS):
                 if (flip[1] >> stream) & 1:
                     self.active_set[stream] ^= 1
             self.armed["flip"] = None
+            self._end_request("flip", edge + FLIP_HOLD + 1)
         request = self.armed["restart"]
         if request is not None and request[0] == frame & 0xFFFF:
             restart |= {s for s in range(NUM_STREAMS) if (request[1] >> s) & 1}
             self.armed["restart"] = None
-        for stream in sorted(restart):
+            self._end_request("restart", edge - FRAME_STEP_LEAD + 1)
+        for stream in sorted(restart) if restarts else []:
             self._close(stream, "restart", edge)
             self._open(stream, edge)
 
@@ -413,44 +475,61 @@ class Block:
     def active_set_register(self, half):
         return sum(self.active_set[32 * half + i] << i for i in range(32))
 
-    def status_armed(self):
-        return sum(1 << i for i, kind in enumerate(("swap", "flip", "restart")) if self.armed[kind] is not None)
-
     def status_dropped(self):
         return sum(1 << (3 + i) for i, kind in enumerate(("swap", "flip", "restart")) if self.dropped[kind])
 
 
-def egress_overruns(block, stop_edge, packer_delay=12, first_come=False):
-    """Streams that would overrun, with words arriving `packer_delay` edges after their last pass."""
-    completions = []
+def quarter_edge_from(edge, sync_edge):
+    """First clk_quarter edge at or after `edge`; after a sync they fall on E0 + 8 + 4k."""
+    return edge + (sync_edge - edge) % 4
+
+
+def egress_schedule(block, stop_edge, first_come=False):
+    """Grant edge of every word that the egress sends, and the streams that overrun."""
+    eras = {}
     for stream in range(NUM_STREAMS):
         for epoch in block.epochs[stream]:
-            for edge in epoch.word_edges:
-                if edge + packer_delay < stop_edge:
-                    completions.append((edge + packer_delay, stream, epoch))
-    completions.sort(key=lambda item: item[0])
+            if epoch.sync_edge is None:
+                continue
+            for number, edge in enumerate(epoch.word_edges):
+                join = quarter_edge_from(edge + EGRESS_JOIN, epoch.sync_edge)
+                if join < stop_edge:
+                    eras.setdefault(epoch.sync_edge, []).append((join, edge, stream, epoch.number, number))
     slots = slot_counts(block.active)
-    pending = {}
-    arrival = 0
+    grants = {}
     overruns = set()
-    index = 0
-    edge = -4
-    while index < len(completions) or pending:
-        edge += 4
-        if not pending:
-            edge = max(edge, (completions[index][0] + 3) // 4 * 4)
-        while index < len(completions) and completions[index][0] <= edge:
-            _, stream, _ = completions[index]
-            if stream in pending:
-                overruns.add(stream)
-            else:
-                pending[stream] = arrival
-                arrival += 1
-            index += 1
-        if pending:
-            if first_come:
-                chosen = min(pending, key=lambda s: pending[s])
-            else:
-                chosen = min(pending, key=lambda s: (-slots[s], s))
-            del pending[chosen]
-    return overruns
+    for sync_edge in sorted(eras):
+        words = sorted(eras[sync_edge])
+        last_grant = {}
+        pending = []
+        index = 0
+        edge = quarter_edge_from(words[0][0], sync_edge) if words else 0
+        while index < len(words) or pending:
+            if not pending and words[index][0] > edge:
+                edge = words[index][0]
+            while index < len(words) and words[index][0] <= edge:
+                join, last, stream, number, word = words[index]
+                previous = last_grant.get(stream)
+                if previous is None or previous + EGRESS_SEEN <= last + EGRESS_OVERRUN:
+                    if any(item[2] == stream for item in pending):
+                        overruns.add(stream)
+                    else:
+                        pending.append(words[index])
+                else:
+                    overruns.add(stream)
+                index += 1
+            if pending:
+                if first_come:
+                    chosen = min(pending, key=lambda item: item[0])
+                else:
+                    chosen = min(pending, key=lambda item: (-slots[item[2]], item[2], item[0]))
+                pending.remove(chosen)
+                grants[(chosen[2], chosen[3], chosen[4])] = edge
+                last_grant[chosen[2]] = edge
+            edge += 4
+    return grants, overruns
+
+
+def egress_overruns(block, stop_edge, first_come=False):
+    """Streams that would overrun under the rate-first order, or under first-come order."""
+    return egress_schedule(block, stop_edge, first_come)[1]

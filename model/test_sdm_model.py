@@ -6,8 +6,8 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from sdm_model import (ALIGN_MIN_DELAY, DITHER, Block, egress_overruns, loop_pass, lfsr_step,
-                       pack_word, spacing_ok)
+from sdm_model import (ALIGN_MIN_DELAY, DITHER, Block, egress_overruns, egress_schedule, loop_pass,
+                       lfsr_step, pack_word, spacing_ok)
 
 
 def coefficient_row(**fields):
@@ -114,7 +114,8 @@ class SwapSpacing(unittest.TestCase):
         self.assertTrue(spacing_ok(self.table({57: 4}), shadow))
 
 
-class PassLevel(unittest.TestCase):
+class Running(unittest.TestCase):
+    """A block after sync, with a flip at frame 2 and a swap at frame 3."""
 
     def setUp(self):
         self.block = Block(source=constant_source(1000))
@@ -135,6 +136,9 @@ class PassLevel(unittest.TestCase):
             block.write_shadow(index, True, stream)
         self.assertTrue(block.request("swap", 3, 60, 120))
         return block
+
+
+class PassLevel(Running):
 
     def test_fill_and_words(self):
         block = self.start({i * 8: 0 for i in range(8)}, trim=5)
@@ -174,9 +178,9 @@ class PassLevel(unittest.TestCase):
         self.assertFalse(block.request("restart", 5, edge))
         self.assertFalse(block.request("restart", 5 + 32768, edge))
         self.assertTrue(block.request("restart", 5 + 32767, edge))
-        self.assertFalse(block.request("restart", 9, edge))
+        self.assertFalse(block.request("restart", 9, edge + 40))
         block.write_shadow(4, True, 1)
-        self.assertFalse(block.request("swap", 9, edge))
+        self.assertFalse(block.request("swap", 9, edge + 40))
 
     def test_sync_drops_armed(self):
         block = self.start({0: 1})
@@ -185,6 +189,65 @@ class PassLevel(unittest.TestCase):
         self.assertTrue(block.dropped["restart"])
         self.assertIsNone(block.armed["restart"])
         self.assertEqual(block.epochs[1][-2].end, "sync")
+
+
+class RequestTiming(Running):
+    """Edges around I, the edge that issues slot 0 of the target frame."""
+
+    def test_last_edge_to_accept(self):
+        block = self.start({0: 1})
+        start = block.frame_start_edge(8)
+        self.assertTrue(block.request("restart", 8, start - 3))
+        self.block = Block(source=constant_source(1000))
+        block = self.start({0: 1})
+        self.assertFalse(block.request("restart", 8, start - 2))
+
+    def test_flip_stays_armed(self):
+        block = self.start({0: 1})
+        block.write_mask("flip", 0, 1)
+        start = block.frame_start_edge(6)
+        self.assertTrue(block.request("flip", 6, start - 100))
+        self.assertEqual(block.armed_window("flip", start + 30, start + 30), (6, True))
+        self.assertEqual(block.armed_window("flip", start + 31, start + 40), (None, True))
+        self.assertEqual(block.armed_window("flip", start + 20, start + 40), (None, False))
+        self.assertTrue(block.flip_blocked(0, start + 30))
+        self.assertFalse(block.request("flip", 9, start + 30))
+        self.assertTrue(block.request("flip", 9, start + 31))
+
+    def test_swap_ends_before_slot_zero(self):
+        block = self.start({0: 1})
+        block.write_shadow(32, True, 1)
+        start = block.frame_start_edge(7)
+        self.assertTrue(block.request("swap", 7, start - 150))
+        self.assertEqual(block.armed_window("swap", start - 2, start - 2), (7, True))
+        self.assertEqual(block.armed_window("swap", start - 1, start - 1), (None, True))
+
+    def test_sync_before_frame(self):
+        for lead, dropped in ((4, True), (3, False)):
+            self.block = Block(source=constant_source(1000))
+            block = self.start({0: 1})
+            block.write_shadow(32, True, 1)
+            start = block.frame_start_edge(7)
+            self.assertTrue(block.request("swap", 7, start - 150))
+            block.sync(start - lead)
+            self.assertEqual(block.dropped["swap"], dropped)
+            self.assertEqual(block.slots_register(1), 1 if dropped else 2)
+
+
+class EgressTiming(Running):
+
+    def test_single_stream(self):
+        block = self.start({i * 8: 0 for i in range(8)})
+        stop = block.frame_start_edge(12)
+        block.run_until(stop)
+        grants, overruns = egress_schedule(block, stop)
+        self.assertEqual(overruns, set())
+        epoch = block.current(0)
+        self.assertEqual(len(epoch.word_edges), 4)
+        for number, edge in enumerate(epoch.word_edges):
+            grant = grants[(0, epoch.number, number)]
+            self.assertEqual((grant - block.sync_edge) % 4, 0)
+            self.assertTrue(edge + 16 <= grant < edge + 20)
 
 
 class EgressOrder(unittest.TestCase):

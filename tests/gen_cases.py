@@ -1,0 +1,1133 @@
+#!/usr/bin/env python3
+"""Testbench case generator"""
+
+import argparse
+import copy
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from sdm_model import (ALIGN_MIN_DELAY, EGRESS_SEND, FIRST_ISSUE, NUM_SLOTS, NUM_STREAMS, Block, ModelError,
+                       egress_overruns, egress_schedule, slot_counts, spacing_ok, to_signed)
+
+# script operations
+OP_WAIT = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_SYNC = 0x04
+OP_RESET = 0x05
+OP_IRQ = 0x06
+OP_LATENCY = 0x07
+OP_WINDOW = 0x08
+OP_END = 0x09
+OP_WRITE_FRAME = 0x0A
+OP_IDLE = 0x0B
+OP_RESET_DURING = 0x0C
+OP_NOTE = 0x0D
+OP_HOLD = 0x0E
+OP_EXTRA = 0x0F
+
+# access flags
+EXPECT_ERROR = 1 << 16
+EITHER = 1 << 17
+
+MAGIC = 0x5D30CA5E
+MAX_EPOCHS = 64
+HEADER_WORDS = 8
+
+# register map
+ID = 0x000
+STATUS = 0x004
+IRQ_ENABLE = 0x008
+SWAP = 0x00C
+FLIP_MASK = (0x010, 0x014)
+FLIP = 0x018
+RESTART_MASK = (0x01C, 0x020)
+RESTART = 0x024
+ACTIVE_SET = (0x028, 0x02C)
+UNDERRUN = (0x030, 0x034)
+OVERFLOW = (0x038, 0x03C)
+OVERLOAD = (0x040, 0x044)
+OVERRUN = (0x048, 0x04C)
+ID_VALUE = 0x5D300001
+
+
+def shadow_address(index):
+    return 0x100 + 4 * index
+
+
+def active_address(index):
+    return 0x200 + 4 * index
+
+
+def trim_address(stream):
+    return 0x300 + 4 * stream
+
+
+def slots_address(stream):
+    return 0x400 + 4 * stream
+
+
+def coefficient_address(stream, index):
+    return 0x1000 + 64 * stream + 4 * index
+
+
+# reset lengths, core cycles and hclk cycles
+CORE_RESET_MIN = 32
+BUS_RESET_MIN = 24
+
+# hclk cycles after rst_n before core registers answer OKAY again
+SETTLE_HCLK = 10
+
+# access time in core edges (earliest, latest), set from measured runs with margin
+HCLK_EDGES = 5.32
+BUS_ACCESS = (6, 18)
+CORE_ACCESS = (12, 64)
+SWAP_CHECK = (40, 150)
+DRAIN = 640
+
+# loop coefficients: resonators near fs/4, feedback into the b states, noise-transfer poles within radius 0.92
+BASE_ROWS = [
+    [27323, 9168, -9168, -27323, 16384, 19215, -18971, 31693, -33721, -41120, 26968, 31282, 16384, 131071],
+    [34961, 11781, -11781, -34961, 16384, 16933, -75602, -23264, 32341, 27612, -57350, 38162, 16384, 131071],
+    [27323, 9168, -9168, -27323, 13107, 19215, -18971, 31693, -33721, -41120, 26968, 31282, 24576, 131071],
+]
+
+
+def coefficient_row(stream, variant=0, limit=None):
+    row = list(BASE_ROWS[(stream + variant) % len(BASE_ROWS)])
+    for i in range(4):
+        row[i] += ((stream * 37 + i * 11 + variant * 5) % 41 - 20) * 8
+    if limit is not None:
+        row[13] = limit
+    return [value & 0x3FFFF for value in row]
+
+
+def tone_source(amplitude=4000, noise=300, seed=1, burst=None):
+    """Tone near fs/4 per stream and epoch, with a little noise; burst = (samples, amplitude)."""
+    def source(stream, epoch, index):
+        frequency = 0.25 + ((stream * 7 + seed) % 13 - 6) * 0.002
+        phase = ((stream * 29 + epoch * 17 + seed) % 64) * (2 * math.pi / 64)
+        level = amplitude
+        if burst is not None and index < burst[0] and stream in burst[2]:
+            level = burst[1]
+        value = round(level * math.sin(2 * math.pi * frequency * index + phase))
+        hashed = (stream * 1000003 + epoch * 7919 + index * 104729 + seed * 15485863) % 2147483647
+        value += hashed % (2 * noise + 1) - noise
+        return max(-32768, min(32767, value))
+    return source
+
+
+def table_of(entries):
+    table = [None] * NUM_SLOTS
+    for index, stream in entries.items():
+        table[index] = stream
+    return table
+
+
+def regular_table(slots_by_offset):
+    """Table from {first slot: (stream, slots)}, slots spaced evenly."""
+    table = [None] * NUM_SLOTS
+    for first, (stream, count) in slots_by_offset.items():
+        for k in range(count):
+            index = first + k * (NUM_SLOTS // count)
+            if table[index] is not None:
+                raise ValueError(f"slot {index} used twice")
+            table[index] = stream
+    return table
+
+
+class PlanError(Exception):
+    pass
+
+
+class Plan:
+    """Bench script and reference model kept in step."""
+
+    align_delay = ALIGN_MIN_DELAY
+
+    def __init__(self, name, source, seed=1):
+        self.name = name
+        self.block = Block(align_delay=self.align_delay, source=source)
+        self.entries = []
+        self.early = 0
+        self.late = 0
+        self.random = random.Random(seed)
+        self.base = 0
+        self.stop = None
+
+    # time
+    def _spend(self, cost):
+        self.early += cost[0]
+        self.late += cost[1]
+
+    def wait(self, edge):
+        edge = int(edge)
+        if edge < self.late:
+            raise PlanError(f"{self.name}: wait for edge {edge} but the script may be at {self.late}")
+        self.entries.append((OP_WAIT, 0, edge - self.base))
+        self.early = self.late = edge
+        self.block.run_until(edge)
+
+    def wait_frame(self, frame, slot=0):
+        """Wait for `slot` of the first frame from `frame` on that the script can still reach."""
+        while self.frame_edge(frame, slot) < self.late:
+            frame += 1
+        self.wait(self.frame_edge(frame, slot))
+        return frame
+
+    def wait_after(self, margin=0):
+        self.wait(self.late + margin)
+
+    def frame_edge(self, frame, slot=0):
+        return self.block.frame_start_edge(frame) + slot
+
+    def frame_now(self):
+        return self.block.frame_at(self.late)
+
+    def note(self, text):
+        data = text.encode("ascii")
+        chunks = [data[i:i + 8] for i in range(0, len(data), 8)]
+        self.entries.append((OP_NOTE, len(chunks), 0))
+        for chunk in chunks:
+            value = int.from_bytes(chunk.ljust(8, b" "), "big")
+            self.entries.append((value >> 56, (value >> 32) & 0xFFFFFF, value & 0xFFFFFFFF))
+
+    # bus accesses
+    def _cost(self, address):
+        return BUS_ACCESS if address == ID else CORE_ACCESS
+
+    def write(self, address, data, error=False, size=2, either=False):
+        flags = (EXPECT_ERROR if error else 0) | (EITHER if either else 0) | (size << 18)
+        self.entries.append((OP_WRITE, flags | address, data & 0xFFFFFFFF))
+        self._spend(self._cost(address))
+
+    def read(self, address, expect=0, mask=0xFFFFFFFF, error=False, size=2, either=False):
+        flags = (EXPECT_ERROR if error else 0) | (EITHER if either else 0) | (size << 18)
+        self.entries.append((OP_READ, flags | address, expect & 0xFFFFFFFF))
+        self.entries.append((OP_EXTRA, 0, mask & 0xFFFFFFFF))
+        self._spend(self._cost(address))
+
+    def write_frame(self, address, offset, error=True):
+        """Write the bench's current frame plus an offset, for targets that are refused."""
+        flags = (EXPECT_ERROR if error else 0) | (2 << 18)
+        self.entries.append((OP_WRITE_FRAME, flags | address, offset & 0xFFFF))
+        self._spend(SWAP_CHECK if address == SWAP else CORE_ACCESS)
+
+    def idle(self, hclk_cycles):
+        self.entries.append((OP_IDLE, 0, hclk_cycles))
+        self._spend((int(hclk_cycles * HCLK_EDGES), int(hclk_cycles * HCLK_EDGES) + 6))
+
+    def irq(self, level, timeout=40):
+        self.entries.append((OP_IRQ, timeout, level))
+        self._spend((0, int(timeout * HCLK_EDGES) + 6))
+
+    # model-backed register writes
+    def write_coefficients(self, stream, row, expect_error=False):
+        for index, value in enumerate(row):
+            self.write(coefficient_address(stream, index), value, error=expect_error)
+            if not expect_error:
+                self.block.write_coefficient(stream, index, value)
+
+    def write_trim(self, stream, trim):
+        self.write(trim_address(stream), trim)
+        self.block.write_trim(stream, trim)
+
+    def write_shadow(self, table, expect_error=False, everything=False):
+        for index in range(NUM_SLOTS):
+            if everything or table[index] != self.block.shadow[index]:
+                entry = 0 if table[index] is None else 0x40 | table[index]
+                self.write(shadow_address(index), entry, error=expect_error)
+                if not expect_error:
+                    self.block.write_shadow(index, table[index] is not None, table[index] or 0)
+
+    def write_mask(self, kind, mask):
+        addresses = FLIP_MASK if kind == "flip" else RESTART_MASK
+        for half in range(2):
+            value = (mask >> (32 * half)) & 0xFFFFFFFF
+            self.write(addresses[half], value)
+            self.block.write_mask(kind, half, value)
+
+    def request(self, kind, target, expect=True):
+        """Write a request; the model decides over the window in which its check can complete."""
+        address = {"swap": SWAP, "flip": FLIP, "restart": RESTART}[kind]
+        first = self.early + CORE_ACCESS[0]
+        cost = SWAP_CHECK if kind == "swap" else CORE_ACCESS
+        last = self.late + cost[1]
+        try:
+            accepted = self.block.request(kind, target, first, last)
+        except ModelError as error:
+            raise PlanError(f"{self.name}: {error}")
+        if accepted != expect:
+            raise PlanError(f"{self.name}: {kind} to frame {target} {'accepted' if accepted else 'refused'}")
+        self.entries.append((OP_WRITE, (0 if accepted else EXPECT_ERROR) | (2 << 18) | address, target & 0xFFFF))
+        self._spend(cost)
+        if accepted and self.late > self.block.frame_start_edge_of(target & 0xFFFF) - 3:
+            raise PlanError(f"{self.name}: {kind} to frame {target} may arrive late")
+        return accepted
+
+    # reads checked against the model
+    def read_sticky(self, kind):
+        addresses = OVERLOAD if kind == "overload" else UNDERRUN
+        first = self.early + CORE_ACCESS[0]
+        last = self.late + 2 * CORE_ACCESS[1]
+        value, certain = self.block.sticky_register(kind, first, last)
+        for half in range(2):
+            self.read(addresses[half], value >> (32 * half), certain >> (32 * half))
+        return value, certain
+
+    def read_overload(self):
+        return self.read_sticky("overload")
+
+    def read_clean_errors(self):
+        self.read_sticky("underrun")
+        for addresses in (OVERFLOW, OVERRUN):
+            for address in addresses:
+                self.read(address, 0)
+
+    def read_tables(self, indexes):
+        for index in indexes:
+            self.read(active_address(index), self.block.table_register(self.block.active, index))
+
+    def read_slots(self, streams):
+        counts = slot_counts(self.block.active)
+        for stream in streams:
+            self.read(slots_address(stream), counts[stream])
+
+    def read_active_sets(self):
+        for half in range(2):
+            self.read(ACTIVE_SET[half], self.block.active_set_register(half))
+
+    # events that need exact timing
+    def traffic(self):
+        return self.block.sync_edge is not None and any(x is not None for x in self.block.active)
+
+    def sync(self):
+        """Sync on the next edge; without traffic it may float, since later waits count from it."""
+        floating = self.early != self.late
+        if floating and self.traffic():
+            raise PlanError(f"{self.name}: sync in traffic needs a wait before it")
+        edge = self.late + 1
+        for kind, armed in self.block.armed.items():
+            if armed is None:
+                continue
+            if floating:
+                raise PlanError(f"{self.name}: a floating sync with a {kind} armed")
+            start = self.block.frame_start_edge_of(armed[0])
+            if edge <= start <= edge + 3:
+                raise PlanError(f"{self.name}: sync within three edges before the {kind} frame starts")
+        self.entries.append((OP_SYNC, 1 if floating else 0, edge - self.base))
+        self.block.sync(edge)
+        self.base = edge
+        self.early = self.late = edge
+
+    def reset(self, core=0, bus=0):
+        if self.early != self.late and core and self.traffic():
+            raise PlanError(f"{self.name}: reset in traffic needs a wait before it")
+        kinds = (1 if core else 0) | (2 if bus else 0)
+        self.entries.append((OP_RESET, kinds, (bus << 16) | core))
+        if core:
+            self.block.reset_core(self.late + 1)
+        length = max(core, int(bus * HCLK_EDGES) + 6)
+        self.early = self.late + core
+        self.late = self.late + length + 6
+
+    def reset_assert(self, core=False, bus=False):
+        if self.early != self.late and core and self.traffic():
+            raise PlanError(f"{self.name}: reset in traffic needs a wait before it")
+        kinds = (1 if core else 0) | (2 if bus else 0)
+        self.entries.append((OP_RESET, kinds | 4, 0))
+        if core:
+            self.block.reset_core(self.late + 1)
+        self._spend((1, 6))
+
+    def reset_release(self, core=False, bus=False):
+        kinds = (1 if core else 0) | (2 if bus else 0)
+        self.entries.append((OP_RESET, kinds | 8, 0))
+        self._spend((1, 6))
+
+    def settle(self):
+        """Let the bus side see the core out of reset; until then accesses may get ERROR."""
+        self.idle(SETTLE_HCLK)
+
+    def reset_during(self, address, data, kind, delay, length):
+        """A write with a reset asserted `delay` hclk cycles into it; its response is not checked."""
+        self.entries.append((OP_RESET_DURING, (2 << 18) | address, data))
+        self.entries.append((OP_EXTRA, 0, (length << 16) | (kind << 8) | delay))
+        if kind & 1:
+            self.block.reset_core(self.late + int(delay * HCLK_EDGES) + 1)
+            # the reset instant is known only within a few edges, so the model runs nothing after it
+        self._spend((int(delay * HCLK_EDGES), int((delay + 4) * HCLK_EDGES) + length * 6 + CORE_ACCESS[1]))
+
+    def hold_beats(self, stream, until):
+        """Keep back the stream's beats until an edge, which breaks the ingress schedule on purpose."""
+        if self.early != self.late:
+            raise PlanError(f"{self.name}: a hold needs a wait before it")
+        self.entries.append((OP_HOLD, stream, until - self.base))
+        self.block.hold[stream] = until
+
+    def measure_latency(self, stream, sample, word, count):
+        """Measure from the capture of a sample's beat to egr_tvalid of its word; the value is set at the end."""
+        self.entries.append((OP_LATENCY, (count << 8) | stream, (word << 16) | sample))
+        self.entries.append((OP_EXTRA, 0, 0))
+        self.latency_entry = len(self.entries) - 1
+        self.latency_point = (stream, sample, word)
+
+    def expected_latency(self):
+        """Latency that every restart must give, from the egress timing of the model."""
+        stream, sample, word = self.latency_point
+        grants, _ = egress_schedule(self.block, self.stop)
+        values = set()
+        for epoch in self.block.epochs[stream]:
+            if (stream, epoch.number, word) in grants and len(epoch.captures) > sample // 2:
+                values.add(grants[(stream, epoch.number, word)] + EGRESS_SEND - epoch.captures[sample // 2])
+        if len(values) != 1:
+            raise PlanError(f"{self.name}: the model gives latencies {sorted(values)}")
+        value = values.pop()
+        self.entries[self.latency_entry] = (OP_EXTRA, 0, value)
+        return value
+
+    def window(self, stop):
+        self.entries.append((OP_WINDOW, 1 if stop else 0, 0))
+
+    # common bring-up: coefficients into set 1 and the shadow table before sync, then flip and swap
+    def bring_up(self, table, trims=None, rows=None, first_reset=True, flip=True, streams=None):
+        if first_reset:
+            self.note("reset")
+            self.wait(2)
+            self.reset(core=32, bus=8)
+            self.wait_after(20)
+        if streams is None:
+            streams = sorted({s for s in table if s is not None})
+        mask = 0
+        if flip:
+            self.note(f"coefficients for {len(streams)} streams")
+            for stream in streams:
+                self.write_coefficients(stream, rows[stream] if rows else coefficient_row(stream))
+                mask |= 1 << stream
+            self.write_mask("flip", mask)
+        self.note("table")
+        for stream, trim in (trims or {}).items():
+            self.write_trim(stream, trim)
+        self.write_shadow(table)
+        self.note("sync")
+        self.sync()
+        if flip:
+            self.request("flip", self.next_target(CORE_ACCESS))
+        swap_frame = self.next_target(SWAP_CHECK)
+        self.request("swap", swap_frame)
+        return swap_frame
+
+    def next_target(self, cost):
+        """First frame that a request written now can still name."""
+        return self.frame_after(self.late + cost[1] + 2) + 1
+
+    def frame_after(self, edge):
+        """Last frame that has begun by `edge`."""
+        return self.block.frame_at(edge)
+
+    def end(self, stop):
+        self.wait(stop)
+        self.entries.append((OP_END, 0, 0))
+        self.stop = stop
+
+    # output files
+    def emit(self, path, generator_name):
+        block = self.block
+        block.run_until(self.stop)
+        overruns = egress_overruns(block, self.stop)
+        if overruns:
+            raise PlanError(f"{self.name}: egress may overrun on streams {sorted(overruns)}")
+        memory = [0] * HEADER_WORDS
+        script_base = len(memory)
+        for opcode, argument, data in self.entries:
+            memory.append((opcode << 56) | ((argument & 0xFFFFFF) << 32) | (data & 0xFFFFFFFF))
+        beat_index_base = len(memory)
+        memory.extend([0] * (NUM_STREAMS * MAX_EPOCHS))
+        word_index_base = len(memory)
+        memory.extend([0] * (NUM_STREAMS * MAX_EPOCHS))
+        words_total = 0
+        beats_total = 0
+        for stream in range(NUM_STREAMS):
+            epochs = block.epochs[stream]
+            if len(epochs) > MAX_EPOCHS:
+                raise PlanError(f"{self.name}: stream {stream} has {len(epochs)} epochs")
+            for epoch in epochs:
+                slot = stream * MAX_EPOCHS + epoch.number
+                beats = epoch.beats()
+                memory[beat_index_base + slot] = (len(beats) << 32) | len(memory)
+                memory.extend(beats)
+                beats_total += len(beats)
+                minimum = epoch.minimum_words(self.stop, DRAIN)
+                memory[word_index_base + slot] = (minimum << 48) | (len(epoch.words) << 32) | len(memory)
+                memory.extend(epoch.words)
+                words_total += len(epoch.words)
+        memory[0] = (MAGIC << 32) | (1 << 16) | MAX_EPOCHS
+        memory[1] = script_base
+        memory[2] = beat_index_base
+        memory[3] = word_index_base
+        memory[4] = self.stop
+        memory[5] = len(memory)
+        with open(path, "w") as handle:
+            handle.write(f"// generated by {generator_name}; do not edit\n")
+            handle.write(f"// case {self.name}: {len(self.entries)} script entries, {beats_total} beats, "
+                         f"{words_total} words, stop at core edge {self.stop}\n")
+            for value in memory:
+                handle.write(f"{value:016x}\n")
+        return len(memory), words_total, len(block.events["overload"]), len(block.events["underrun"])
+
+
+# cases
+def read_status(plan):
+    block = plan.block
+    first = plan.early + CORE_ACCESS[0]
+    last = plan.late + CORE_ACCESS[1]
+    block.run_until(first)
+    expect = block.status_dropped()
+    mask = 0x0000FFFF
+    for bit, kind in enumerate(("swap", "flip", "restart")):
+        target, certain = block.armed_window(kind, first, last)
+        if not certain:
+            mask &= ~(1 << bit)
+        elif target is not None:
+            expect |= 1 << bit
+    for kind, bit in (("underrun", 8), ("overload", 10)):
+        value, certain = block.sticky_register(kind, first, last)
+        if value & certain:
+            expect |= 1 << bit
+        elif certain != (1 << NUM_STREAMS) - 1:
+            mask &= ~(1 << bit)
+    plan.read(STATUS, expect, mask)
+
+
+def read_request(plan, kind):
+    """Read SWAP, FLIP or RESTART: the armed target, or 0 when nothing is armed."""
+    block = plan.block
+    first = plan.early + CORE_ACCESS[0]
+    last = plan.late + CORE_ACCESS[1]
+    block.run_until(first)
+    target, certain = block.armed_window(kind, first, last)
+    address = {"swap": SWAP, "flip": FLIP, "restart": RESTART}[kind]
+    plan.read(address, target or 0, 0xFFFF if certain else 0)
+    return target if certain else None
+
+
+def write_refused(plan, kind, address, data):
+    """Write a register that an armed request locks; the request must stay armed throughout."""
+    target, certain = plan.block.armed_window(kind, plan.early + CORE_ACCESS[0], plan.late + CORE_ACCESS[1])
+    if not certain or target is None:
+        raise PlanError(f"{plan.name}: write to {address:04x} may come after the {kind} takes effect")
+    plan.write(address, data, error=True)
+
+
+def closing_checks(plan, streams):
+    plan.note("closing checks")
+    plan.read_clean_errors()
+    plan.read_overload()
+    read_status(plan)
+    plan.read_slots(streams)
+    plan.read_active_sets()
+
+
+def case_workload():
+    streams = [3 * i for i in range(20)]
+    layout = {}
+    for i, first in enumerate((0, 1, 2, 3)):
+        layout[first] = (streams[i], 8)
+    for i, first in enumerate((4, 12, 5, 13)):
+        layout[first] = (streams[4 + i], 4)
+    for i, first in enumerate((6, 14, 22, 30)):
+        layout[first] = (streams[8 + i], 2)
+    for i, first in enumerate(range(7, 64, 8)):
+        layout[first] = (streams[12 + i], 1)
+    table = regular_table(layout)
+    plan = Plan("workload", tone_source(4000, seed=1))
+    on = plan.bring_up(table)
+    plan.note("traffic")
+    start = plan.wait_frame(on + 20)
+    plan.window(False)
+    plan.wait_frame(start + 32)
+    plan.window(True)
+    closing_checks(plan, streams)
+    plan.read_tables(range(0, 64, 9))
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+def case_swaps():
+    plan = Plan("swaps", tone_source(3000, seed=2))
+    table_a = regular_table({0: (10, 8), 1: (11, 4), 2: (12, 2), 3: (3, 1), 4: (13, 1), 5: (14, 2)})
+    table_b = regular_table({0: (10, 8), 1: (11, 4), 2: (12, 2), 3: (3, 8), 4: (15, 1), 5: (14, 2)})
+    streams = [3, 10, 11, 12, 13, 14, 15]
+    rows = {s: coefficient_row(s) for s in streams}
+    on = plan.bring_up(table_a, rows=rows, streams=streams)
+    plan.note("traffic on table A")
+
+    # swap requested late in a frame, stream 3 from 1 to 8 slots
+    plan.wait_frame(on + 4)
+    plan.write_shadow(table_b)
+    late_frame = plan.frame_after(plan.late) + 1
+    plan.wait_frame(late_frame, 60)
+    plan.note("late swap request")
+    swap_frame = plan.next_target(SWAP_CHECK)
+    plan.request("swap", swap_frame)
+    read_request(plan, "swap")
+    read_status(plan)
+
+    # flip of streams 10 and 12 to new coefficients, writes beside it
+    plan.note("flip request")
+    for stream in (10, 12):
+        plan.write_coefficients(stream, coefficient_row(stream, variant=1))
+    plan.write_mask("flip", (1 << 10) | (1 << 12))
+    flip_frame = max(swap_frame + 2, plan.next_target(CORE_ACCESS) + 1)
+    plan.request("flip", flip_frame)
+    plan.note("coefficient writes while armed")
+    write_refused(plan, "flip", coefficient_address(10, 3), 1234)
+    write_refused(plan, "flip", coefficient_address(12, 13), 1234)
+    plan.write_coefficients(11, coefficient_row(11, variant=2))
+    read_request(plan, "flip")
+    plan.wait_frame(flip_frame, 20)
+    read_status(plan)
+    plan.read_slots([3, 13, 15])
+    plan.read_active_sets()
+
+    # refused table beside an accepted flip: stream 3 four entries apart across the boundary
+    plan.note("refused swap beside a flip")
+    plan.write_mask("flip", 1 << 11)
+    flip_frame = plan.next_target(CORE_ACCESS) + 3
+    plan.request("flip", flip_frame)
+    if read_request(plan, "flip") != flip_frame:
+        raise PlanError("swaps: the FLIP read does not see the armed target")
+    bad = list(table_b)
+    bad[0], bad[3] = 3, 10
+    plan.write_shadow(bad)
+    plan.request("swap", flip_frame + 1, expect=False)
+    read_status(plan)
+    plan.wait_frame(flip_frame + 2)
+    plan.read_tables([0, 3, 59])
+    plan.read_active_sets()
+
+    # targets in the past, now, too far, and a second request of one kind
+    plan.note("refused targets")
+    plan.write_shadow(table_b)
+    plan.write_frame(SWAP, 0xFFFF)
+    plan.write_frame(SWAP, 0)
+    plan.write_frame(SWAP, 32768 + 4)
+    plan.write_frame(FLIP, 0xFFFF)
+    plan.write_frame(RESTART, 32768 + 4)
+    plan.write_mask("restart", 1 << 14)
+    restart_frame = plan.next_target(CORE_ACCESS) + 2
+    plan.request("restart", restart_frame)
+    plan.request("restart", restart_frame + 1, expect=False)
+    if read_request(plan, "restart") != restart_frame:
+        raise PlanError("swaps: the RESTART read does not see the armed target")
+    plan.request("swap", restart_frame + 6)
+    plan.request("swap", restart_frame + 7, expect=False)
+    if read_request(plan, "swap") != restart_frame + 6:
+        raise PlanError("swaps: the SWAP read does not see the armed target")
+    plan.note("shadow write while armed")
+    write_refused(plan, "swap", shadow_address(0), 0x40 | 10)
+    plan.wait_frame(restart_frame + 10)
+    closing_checks(plan, streams)
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+def bank_run(block, first_edge, last_edge):
+    """Longest run of reads on one bank among consecutive reads in the window."""
+    best = run = 0
+    previous = None
+    for edge, bank, _ in block.reads:
+        if not first_edge <= edge < last_edge:
+            continue
+        run = run + 1 if bank == previous else 1
+        previous = bank
+        best = max(best, run)
+    return best
+
+
+def case_trim_edges(shift=None):
+    if shift is None:
+        runs = {}
+        for candidate in range(4):
+            plan = case_trim_edges(candidate)
+            runs[candidate] = plan.bank_run
+        shift = max(runs, key=lambda k: (runs[k], -k))
+        return case_trim_edges(shift)
+    plan = Plan("trim_edges", tone_source(3000, seed=3))
+    wide = 63
+    layout = {0: (wide, 8)}
+    singles = list(range(56))
+    free = [i for i in range(NUM_SLOTS) if i % 8]
+    for stream, index in zip(singles, free):
+        layout[index] = (stream, 1)
+    table_a = regular_table(layout)
+
+    # align the single-slot reads on one bank: trims equal mod 4, word phase set by stream
+    trims = {wide: 63}
+    for stream in singles:
+        trims[stream] = 4 * ((stream + shift) % 4) + 43
+    extra = list(range(56, 62))
+    streams = singles + extra + [wide]
+    rows = {s: coefficient_row(s) for s in streams}
+    table_b = list(table_a)
+    for k in range(8):
+        table_b[8 * k] = None
+    table_b[0] = table_b[32] = wide
+    for stream, index in zip(extra, [8, 16, 24, 40, 48, 56]):
+        table_b[index] = stream
+    for stream, trim in zip(extra, (63, 0, 63, 0, 31, 62)):
+        trims[stream] = trim
+
+    on = plan.bring_up(table_a, trims=trims, rows=rows, streams=streams)
+    plan.note("traffic, 8-slot stream at trim 63")
+    plan.wait_frame(on + 84)
+    run = bank_run(plan.block, plan.frame_edge(on), plan.late)
+    plan.note(f"longest run of reads on one bank: {run}")
+
+    # 8-slot stream restarted at trim 0
+    plan.write_trim(wide, 0)
+    plan.write_mask("restart", 1 << wide)
+    restart_frame = plan.next_target(CORE_ACCESS)
+    plan.request("restart", restart_frame)
+    plan.wait_frame(restart_frame + 16)
+    plan.note("8-slot stream at trim 0")
+
+    # 2-slot stream at trim 63 among single-slot streams
+    plan.note("2-slot stream at trim 63")
+    plan.write_trim(wide, 63)
+    plan.write_shadow(table_b)
+    swap_frame = plan.next_target(SWAP_CHECK) + 2
+    plan.request("swap", swap_frame)
+    plan.request("restart", swap_frame)
+    plan.wait_frame(swap_frame + 64)
+    closing_checks(plan, [wide, 0, 56, 61])
+    plan.end(plan.late + DRAIN)
+    plan.bank_run = run
+    return plan
+
+
+def case_overload():
+    quiet = [0] * 12 + [131071, 131071]
+    plan_source = tone_source(3000, noise=0, seed=4, burst=(96, 30000, {30, 31, 33}))
+    burst = {30: 96, 31: 48, 32: 1 << 30, 33: 12}
+
+    def source(stream, epoch, index):
+        return plan_source(stream, epoch, index) if index < burst[stream] else 0
+
+    plan = Plan("overload", source)
+    rows = {
+        30: coefficient_row(30, limit=262143),
+        31: coefficient_row(31, limit=3000),
+        32: [value & 0x3FFFF for value in quiet],
+        33: coefficient_row(33, limit=131071),
+    }
+    for stream in (30, 31, 33):
+        rows[stream][12] = 0
+    table = regular_table({0: (30, 8), 1: (31, 4), 2: (32, 2), 3: (33, 1)})
+    on = plan.bring_up(table, rows=rows)
+    plan.write(IRQ_ENABLE, 1 << 10)
+    plan.block.irq_enable = 1 << 10
+    plan.note("input bursts")
+    plan.block.run_until(plan.frame_edge(on + 40))
+    first = min(edge for edge, _ in plan.block.events["overload"])
+    plan.wait(max(plan.late, first + 200))
+    plan.irq(1, timeout=40)
+
+    # clear in a gap between overloads, long enough for the clear and the reads after it
+    plan.block.run_until(plan.frame_edge(on + 200))
+    events = sorted(edge for edge, _ in plan.block.events["overload"])
+    start = max(plan.late, plan.frame_edge(on + 20))
+    while any(start - 200 <= edge <= start + 1600 for edge in events):
+        start += 64
+    plan.note(f"overloads end in frame {(events[-1] - plan.frame_edge(0)) // 64}, clear in frame "
+              f"{(start - plan.frame_edge(0)) // 64}")
+    plan.wait(start)
+    plan.note("overload bits")
+    value, certain = plan.read_overload()
+    read_status(plan)
+    plan.write(OVERLOAD[1], 0xFFFFFFFF)
+    plan.write(OVERLOAD[0], 0)
+    plan.write(OVERLOAD[0], value & 0xFFFFFFFF)
+    plan.block.clear_sticky("overload", value, plan.early, plan.late)
+    plan.irq(0, timeout=100)
+    plan.read_overload()
+    read_status(plan)
+    plan.wait_after(200)
+    closing_checks(plan, [30, 31, 32, 33])
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+def case_resets():
+    plan = Plan("resets", tone_source(3000, seed=5))
+    table = regular_table({0: (5, 8), 3: (9, 4), 5: (20, 1)})
+    streams = [5, 9, 20]
+    rows = {s: coefficient_row(s) for s in streams}
+    on = plan.bring_up(table, rows=rows)
+
+    # set 0 gets the same rows, for the restarts after core resets
+    plan.wait_frame(on)
+    for stream in streams:
+        plan.write_coefficients(stream, rows[stream])
+    plan.write(IRQ_ENABLE, 0x8)
+
+    def again(plan):
+        plan.settle()
+        plan.write_shadow(table)
+        plan.sync()
+        frame = plan.next_target(SWAP_CHECK)
+        plan.request("swap", frame)
+        return frame
+
+    # bus reset alone in traffic, then an access in its first cycle
+    plan.wait_frame(on + 6, 29)
+    plan.note("bus reset alone")
+    plan.reset(bus=BUS_RESET_MIN)
+    plan.read(IRQ_ENABLE, 0x8)
+    plan.read(ID, ID_VALUE)
+    plan.wait_frame(on + 12, 3)
+
+    # core reset alone in traffic, with accesses while it is held
+    plan.note("core reset alone, held")
+    plan.reset_assert(core=True)
+    plan.read(IRQ_ENABLE, error=True)
+    plan.write(TRIM_PROBE, 5, error=True)
+    plan.read(ID, ID_VALUE)
+    plan.reset_release(core=True)
+    plan.read(IRQ_ENABLE, 0, either=True)
+    on = again(plan)
+    plan.read(TRIM_PROBE, 0)
+
+    # core reset alone at its minimum length
+    plan.wait_frame(on + 6, 41)
+    plan.note("core reset alone, minimum length")
+    plan.reset(core=CORE_RESET_MIN)
+    plan.read(IRQ_ENABLE, 0, either=True)
+    on = again(plan)
+    plan.read(IRQ_ENABLE, 0)
+
+    # both resets at their minimum lengths
+    plan.wait_frame(on + 6, 18)
+    plan.note("both resets")
+    plan.reset(core=CORE_RESET_MIN, bus=BUS_RESET_MIN)
+    plan.read(IRQ_ENABLE, 0, either=True)
+    plan.read(ID, ID_VALUE)
+    plan.settle()
+
+    # resets in each cycle of a register access between clocks
+    for kind, name in ((2, "bus"), (1, "core"), (3, "both")):
+        for delay in range(8):
+            plan.note(f"{name} reset {delay} hclk cycles into a write")
+            plan.write(IRQ_ENABLE, 0x400)
+            plan.reset_during(IRQ_ENABLE, 0x20, kind, delay, CORE_RESET_MIN if kind & 1 else BUS_RESET_MIN)
+            if kind & 1:
+                plan.settle()
+            plan.read(IRQ_ENABLE, 0, mask=0)
+            plan.write(IRQ_ENABLE, 0x100)
+            plan.read(IRQ_ENABLE, 0x100)
+    plan.write(IRQ_ENABLE, 0)
+    on = again(plan)
+    plan.wait_frame(on + 24)
+    closing_checks(plan, streams)
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+TRIM_PROBE = trim_address(9)
+
+
+def case_sync_traffic():
+    plan = Plan("sync_traffic", tone_source(5000, seed=6))
+    streams = list(range(40, 48))
+    table = regular_table({k: (streams[k], 8) for k in range(8)})
+    on = plan.bring_up(table)
+    plan.write(IRQ_ENABLE, 0x38)
+    plan.block.irq_enable = 0x38
+
+    # an armed swap and restart that the sync drops
+    plan.wait_frame(on + 6)
+    plan.write_mask("restart", 1 << 41)
+    plan.request("swap", plan.frame_now() + 40)
+    plan.request("restart", plan.frame_now() + 50)
+    plan.wait_frame(on + 10, 37)
+    plan.note("sync in traffic")
+    plan.sync()
+    plan.irq(1)
+    read_status(plan)
+    plan.write(STATUS, 0x8)
+    plan.block.dropped["swap"] = False
+    read_status(plan)
+    plan.irq(1)
+    plan.write(STATUS, 0x30)
+    plan.block.dropped["restart"] = False
+    plan.irq(0)
+
+    # second sync one edge off the quarter phase
+    plan.wait_frame(10, 50)
+    plan.note("second sync")
+    plan.sync()
+    plan.wait_frame(3, 22)
+    plan.note("third sync")
+    plan.sync()
+    plan.wait_frame(12)
+    closing_checks(plan, streams)
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+def case_egress_burst():
+    plan = Plan("egress_burst", tone_source(3000, seed=7))
+    layout = {0: (63, 8)}
+    free = [i for i in range(NUM_SLOTS) if i % 8]
+    for stream, index in zip(range(56), free):
+        layout[index] = (stream, 1)
+    table = regular_table(layout)
+    on = plan.bring_up(table)
+    plan.note("56 single-slot streams complete in frames on+15, on+31")
+    plan.wait_frame(on + 36)
+    closing_checks(plan, [63, 0, 55])
+    plan.end(plan.late + DRAIN)
+    if not egress_overruns(plan.block, plan.late, first_come=True):
+        raise PlanError("egress_burst: first-come order would not overrun, so the case proves nothing")
+    return plan
+
+
+def case_latency():
+    plan = Plan("latency", tone_source(3000, seed=8), seed=8)
+    table = regular_table({0: (0, 8)})
+    rows = {0: coefficient_row(0)}
+    sample, word = 0, 0
+    plan.measure_latency(0, sample, word, 21)
+    on = plan.bring_up(table, rows=rows)
+    plan.wait_frame(on)
+    plan.write_coefficients(0, rows[0])
+    for iteration in range(20):
+        plan.wait(max(plan.late, plan.frame_edge(on + 3) + DRAIN // 2) + plan.random.randrange(64))
+        plan.note(f"reset {iteration + 1}")
+        plan.reset(core=CORE_RESET_MIN)
+        plan.settle()
+        plan.write_shadow(table)
+        plan.idle(plan.random.randrange(24))
+        plan.sync()
+        on = plan.next_target(SWAP_CHECK)
+        plan.request("swap", on)
+    plan.wait(max(plan.late, plan.frame_edge(on + 3) + DRAIN // 2))
+    closing_checks(plan, [0])
+    plan.end(plan.late + DRAIN)
+    plan.block.run_until(plan.stop)
+    plan.latency = plan.expected_latency()
+    return plan
+
+
+def case_restart_trim():
+    plan = Plan("restart_trim", tone_source(3000, seed=9))
+    table_a = regular_table({1: (21, 8), 2: (22, 4), 3: (23, 2), 4: (24, 1), 5: (25, 1)})
+    table_b = list(table_a)
+    for index in (3, 35):
+        table_b[index] = None
+    streams = [21, 22, 23, 24, 25]
+    on = plan.bring_up(table_a, trims={21: 10, 22: 3, 23: 0, 24: 63, 25: 17})
+    plan.wait_frame(on + 6, 13)
+
+    # new trims wait for the restart
+    plan.note("restart with new trims")
+    plan.write_trim(21, 40)
+    plan.write_trim(22, 1)
+    plan.write_trim(23, 62)
+    plan.write_mask("restart", (1 << 21) | (1 << 22) | (1 << 25))
+    plan.wait_frame(plan.frame_after(plan.late) + 1, 58)
+    restart_frame = plan.next_target(CORE_ACCESS) + 1
+    plan.request("restart", restart_frame)
+
+    # an old beat of stream 21 captured on the restart edge must not count as new
+    start = plan.frame_edge(restart_frame)
+    plan.wait(start - 40)
+    plan.hold_beats(21, start - 2)
+    plan.block.run_until(start + 1)
+    if plan.block.epochs[21][-2].captures[-1] != start:
+        raise PlanError("restart_trim: no old beat of stream 21 is captured on the restart edge")
+    plan.wait_frame(restart_frame + 12)
+
+    # stream 23 off and on again by swaps
+    plan.note("stream 23 disabled")
+    plan.write_shadow(table_b)
+    off = plan.next_target(SWAP_CHECK)
+    plan.request("swap", off)
+    plan.wait_frame(off + 5, 30)
+    plan.write_trim(23, 7)
+    plan.write_shadow(table_a)
+    back = plan.next_target(SWAP_CHECK)
+    plan.request("swap", back)
+    plan.note("stream 23 enabled")
+    plan.wait_frame(back + 24)
+    closing_checks(plan, streams)
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+def visibility_probe(plan, stream, distance):
+    """Hold one odd beat so that it is captured `distance` edges before the pass that reads its word."""
+    trial = copy.deepcopy(plan.block)
+    trial.run_until(plan.late + 64 * 16)
+    epoch = trial.current(stream)
+    for word in sorted(epoch.read_edges):
+        odd = 2 * word + 1
+        if odd >= len(epoch.due_edges) or epoch.due_edges[odd] < plan.late + 200:
+            continue
+        read = epoch.read_edges[word]
+        start = epoch.due_edges[odd] - 1
+        if epoch.captures[odd - 1] > start or (read - distance - 2 - plan.base) % 2:
+            continue
+        plan.wait(start)
+        plan.hold_beats(stream, read - distance - 2)
+        plan.block.run_until(read + 1)
+        captured = plan.block.current(stream).captures[odd]
+        if captured != read - distance:
+            raise PlanError(f"ahb_errors: beat {odd} of stream {stream} captured {read - captured} edges before its read")
+        return word
+    raise PlanError(f"ahb_errors: no word of stream {stream} to probe")
+
+
+def case_ahb_errors():
+    plan = Plan("ahb_errors", tone_source(1000, seed=10))
+    table = regular_table({0: (7, 2), 1: (9, 2)})
+    on = plan.bring_up(table)
+    plan.wait_frame(on + 1)
+
+    plan.note("identity and read-only registers")
+    plan.read(ID, ID_VALUE)
+    plan.write(ID, 0)
+    plan.read(ID, ID_VALUE)
+    plan.write(active_address(5), 0x47)
+    plan.read(active_address(5), 0)
+    plan.write(slots_address(7), 9)
+    plan.read(slots_address(7), 2)
+    plan.write(ACTIVE_SET[0], 0)
+    plan.read_active_sets()
+
+    plan.note("unmapped addresses")
+    for address in (0x050, 0x0FC, 0x500, 0x0800, 0x2000, 0xFFFC):
+        plan.read(address, error=True)
+        plan.write(address, 0x1, error=True)
+
+    plan.note("access sizes")
+    plan.read(ID, error=True, size=0)
+    plan.read(ID, error=True, size=1)
+    plan.write(IRQ_ENABLE, 0x100, size=1, error=True)
+    plan.read(IRQ_ENABLE, 0)
+
+    plan.note("coefficient indexes")
+    plan.write(coefficient_address(7, 14), 1, error=True)
+    plan.write(coefficient_address(7, 15), 1, error=True)
+    plan.read(coefficient_address(7, 14), error=True)
+    plan.read(coefficient_address(7, 2), 0)
+
+    plan.note("read-write registers")
+    plan.write(IRQ_ENABLE, 0xFFFFFFFF)
+    plan.read(IRQ_ENABLE, 0xF38, 0xF38)
+    plan.write(IRQ_ENABLE, 0)
+    plan.write_trim(40, 0x3F)
+    plan.read(trim_address(40), 0x3F, 0x3F)
+    plan.write(shadow_address(60), 0x7F)
+    plan.block.write_shadow(60, True, 63)
+    plan.read(shadow_address(60), 0x7F, 0x7F)
+    plan.write_shadow(table)
+    plan.write_mask("flip", 0x80000001 | (0x12345678 << 32))
+    plan.read(FLIP_MASK[0], 0x80000001)
+    plan.read(FLIP_MASK[1], 0x12345678)
+
+    plan.note("underrun from held beats")
+    plan.write(IRQ_ENABLE, 0x100)
+    plan.block.irq_enable = 0x100
+    hold_from = plan.wait_frame(plan.frame_after(plan.late) + 1)
+    plan.hold_beats(7, plan.frame_edge(hold_from + 8))
+    plan.block.run_until(plan.frame_edge(hold_from + 8))
+    plan.wait(min(edge for edge, _ in plan.block.events["underrun"]) + 200)
+    plan.irq(1, timeout=40)
+    plan.wait_frame(hold_from + 12)
+    value, _ = plan.read_sticky("underrun")
+    if not value >> 7 & 1:
+        raise PlanError("ahb_errors: the held beats made no underrun")
+    read_status(plan)
+    plan.write(UNDERRUN[0], 1 << 7)
+    plan.block.clear_sticky("underrun", 1 << 7, plan.early, plan.late)
+    plan.irq(0)
+    plan.read_sticky("underrun")
+    read_status(plan)
+
+    plan.note("beat visible 4 edges after capture, not 3")
+    plan.write(UNDERRUN[0], 0xFFFFFFFF)
+    plan.block.clear_sticky("underrun", 0xFFFFFFFF, plan.early, plan.late)
+    visibility_probe(plan, 7, 4)
+    visibility_probe(plan, 9, 3)
+    plan.wait_after(300)
+    value, _ = plan.read_sticky("underrun")
+    if value & 0xFFFFFFFF != 1 << 9:
+        raise PlanError(f"ahb_errors: visibility probes give underrun bits {value:x}")
+
+    plan.note("write-one-to-clear bits")
+    plan.write(IRQ_ENABLE, 0x38)
+    plan.block.irq_enable = 0x38
+    plan.write_mask("restart", 1 << 7)
+    plan.request("flip", plan.frame_now() + 100)
+    plan.request("restart", plan.frame_now() + 120)
+    plan.wait_after(10)
+    plan.sync()
+    plan.irq(1)
+    read_status(plan)
+    plan.write(STATUS, 0)
+    read_status(plan)
+    plan.write(STATUS, 0x10)
+    plan.block.dropped["flip"] = False
+    read_status(plan)
+    plan.irq(1)
+    plan.write(STATUS, 0xFFFFFFFF)
+    plan.block.dropped["restart"] = False
+    read_status(plan)
+    plan.irq(0)
+    plan.wait_after(64)
+    closing_checks(plan, [7])
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
+CASES = {
+    "workload": case_workload,
+    "swaps": case_swaps,
+    "trim_edges": case_trim_edges,
+    "overload": case_overload,
+    "resets": case_resets,
+    "sync_traffic": case_sync_traffic,
+    "egress_burst": case_egress_burst,
+    "latency": case_latency,
+    "restart_trim": case_restart_trim,
+    "ahb_errors": case_ahb_errors,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--align-delay", type=int, default=ALIGN_MIN_DELAY,
+                        help="minimum delay K in samples, for trying a design that differs")
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    Plan.align_delay = arguments.align_delay
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.cases:
+        plan = CASES[name]()
+        path = os.path.join(arguments.out, f"{name}.hex")
+        entries, words, overloads, underruns = plan.emit(path, "tests/gen_cases.py")
+        extra = f", bank read run {plan.bank_run}" if hasattr(plan, "bank_run") else ""
+        extra += f", latency {plan.latency} core cycles" if hasattr(plan, "latency") else ""
+        print(f"{name}: {entries} entries, {words} words, {overloads} overloads, {underruns} underrun passes, "
+              f"stop at edge {plan.stop}{extra}")
+
+
+if __name__ == "__main__":
+    main()
