@@ -1,0 +1,619 @@
+// Sample alignment
+
+module sdm_align #(
+  parameter int ALIGN_MIN_DELAY = 4,
+  parameter int QUEUE_DEPTH = 24
+) (
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        scan_en,
+  input  logic        slot_valid,
+  input  logic [5:0]  slot_stream,
+  input  logic        slot_first,
+  input  logic        slot_set,
+  input  logic [15:0] slot_dither,
+  input  logic        restart_all,
+  input  logic        restart_strobe,
+  input  logic [63:0] restart_mask,
+  input  logic        beat_valid,
+  input  logic [5:0]  beat_stream,
+  input  logic [31:0] beat_data,
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [15:2] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack_align,
+  output logic        cfg_error_align,
+  output logic [31:0] cfg_rdata_align,
+  output logic        pass_valid,
+  output logic [5:0]  pass_stream,
+  output logic [15:0] pass_sample,
+  output logic        pass_first,
+  output logic        pass_set,
+  output logic [15:0] pass_dither,
+  output logic        flag_underrun_any,
+  output logic        flag_overflow_any
+);
+
+  // Pointer value of a stream's first real pass, with 63 - trim loaded at the restart
+  localparam logic [8:0] POINTER_START = 9'(63 + ALIGN_MIN_DELAY);
+
+  // Compare ring positions in a window that reaches 128 samples behind and 383 ahead
+  function automatic logic reached(input logic [8:0] position, input logic [8:0] target);
+    return 9'(position - target) < 9'd384;
+  endfunction
+
+  logic [63:0]       restart_now;
+  logic              restart_all_q [2];
+  logic [63:0]       restart_mask_q [2];
+  logic [63:0]       restart_late;
+  logic [63:0]       row_clear;
+
+  logic              b1_valid_q;
+  logic [5:0]        b1_stream_q;
+  logic [31:0]       b1_data_q;
+  logic              b2_valid_q;
+  logic [5:0]        b2_stream_q;
+  logic [31:0]       b2_data_q;
+
+  logic [63:0][5:0]  trim_q;
+  logic [5:0]        cfg_trim_value;
+
+  logic              s1_valid_q;
+  logic [5:0]        s1_stream_q;
+  logic              s1_first_q;
+  logic              s1_set_q;
+  logic [15:0]       s1_dither_q;
+  logic [8:0]        c1_pointer;
+  logic              c1_stored_live;
+  logic              c1_live;
+  logic [8:0]        c1_sample;
+  logic              c1_read;
+  logic [1:0]        c1_bank;
+
+  logic              s2_valid_q;
+  logic [5:0]        s2_stream_q;
+  logic              s2_first_q;
+  logic              s2_set_q;
+  logic [15:0]       s2_dither_q;
+  logic              s2_live_q;
+  logic              s2_read_q;
+  logic [1:0]        s2_position_q;
+  logic [6:0]        s2_word_q;
+  logic [1:0]        s2_bank_q;
+  logic [8:0]        s2_pointer_q;
+  logic              s2_restarted;
+  logic [6:0]        s2_release_word;
+
+  logic              s3_valid_q;
+  logic [5:0]        s3_stream_q;
+  logic              s3_first_q;
+  logic              s3_set_q;
+  logic [15:0]       s3_dither_q;
+  logic              s3_live_q;
+  logic              s3_read_q;
+  logic [1:0]        s3_position_q;
+  logic [6:0]        s3_word_q;
+  logic [1:0]        s3_bank_q;
+  logic [6:0]        s3_count;
+  logic [6:0]        s3_lead;
+  logic              s3_present;
+
+  logic              s4_valid_q;
+  logic [5:0]        s4_stream_q;
+  logic              s4_first_q;
+  logic              s4_set_q;
+  logic [15:0]       s4_dither_q;
+  logic              s4_live_q;
+  logic              s4_read_q;
+  logic [1:0]        s4_position_q;
+  logic [1:0]        s4_bank_q;
+  logic              s4_present_q;
+
+  logic              s5_valid_q;
+  logic [5:0]        s5_stream_q;
+  logic              s5_first_q;
+  logic              s5_set_q;
+  logic [15:0]       s5_dither_q;
+  logic              s5_live_q;
+  logic              s5_read_q;
+  logic [1:0]        s5_position_q;
+  logic              s5_present_q;
+  logic [63:0]       s5_word_q;
+  logic              s5_file_present;
+  logic [47:0]       s5_file_samples;
+  logic [63:0]       s5_word;
+  logic              s5_present;
+  logic [15:0]       s5_sample;
+  logic              s5_underrun;
+
+  logic [31:0]       beat_gather;
+  logic              beat_pending;
+  logic [6:0]        beat_count;
+  logic [8:0]        beat_pointer;
+  logic              beat_live;
+
+  logic [8:0]        beat_sample;
+  logic              beat_kill;
+  logic              beat_hold;
+  logic              beat_late;
+  logic              beat_parked;
+  logic [63:0]       sweep_streams;
+
+  logic              w1_beat_q;
+  logic              w1_pending_q;
+  logic              w1_valid;
+  logic [5:0]        w1_stream_q;
+  logic [6:0]        w1_word_q;
+  logic [63:0]       w1_data_q;
+  logic              w1_kill_q;
+  logic              w1_hold_q;
+  logic              w1_late_q;
+  logic              w1_parked_q;
+  logic              w1_released;
+  logic              w1_read_now;
+  logic              w1_push;
+  logic              w1_drop;
+
+  logic              queue_full;
+  logic              port_forward;
+  logic              port_write;
+  logic [1:0]        port_bank;
+  logic [7:0]        port_address;
+  logic [63:0]       port_data;
+  logic [3:0]        bank_enable;
+  logic [3:0]        bank_write;
+  logic [7:0]        bank_address [4];
+  logic [63:0]       bank_read_data [4];
+
+  logic              pass_valid_q;
+  logic [5:0]        pass_stream_q;
+  logic [15:0]       pass_sample_q;
+  logic              pass_first_q;
+  logic              pass_set_q;
+  logic [15:0]       pass_dither_q;
+
+  logic [63:0]       underrun_q;
+  logic [63:0]       overflow_q;
+  logic [63:0]       underrun_set;
+  logic [63:0]       overflow_set;
+  logic [63:0]       underrun_clear;
+  logic [63:0]       overflow_clear;
+  logic              underrun_any_q;
+  logic              overflow_any_q;
+  logic              cfg_flags;
+  logic              cfg_trim;
+  logic              cfg_ack_q;
+  logic [31:0]       cfg_rdata_q;
+  logic [31:0]       cfg_read_value;
+
+  // Decode restarts
+  // A restart arrives with the descriptor of slot 0 of its frame. The read pointers load at once
+  // for that slot, but the word counts, the beat stage and the queue see it two cycles later,
+  // after the last pass issued before the restart has looked up its word. Beats are delayed by the
+  // same two cycles, so the first beat captured in the new frame meets the cleared state.
+  assign restart_now = {64{restart_all}} | ({64{restart_strobe}} & restart_mask);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      restart_all_q[0] <= 1'b0;
+      restart_all_q[1] <= 1'b0;
+      restart_mask_q[0] <= '0;
+      restart_mask_q[1] <= '0;
+    end else begin
+      restart_all_q[0] <= restart_all;
+      restart_all_q[1] <= restart_all_q[0];
+      restart_mask_q[0] <= {64{restart_strobe}} & restart_mask;
+      restart_mask_q[1] <= restart_mask_q[0];
+    end
+  end
+
+  assign restart_late = {64{restart_all_q[1]}} | restart_mask_q[1];
+  assign row_clear = restart_late | {64{core_reset}};
+
+  // Delay the beats by two cycles
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      b1_valid_q <= 1'b0;
+      b2_valid_q <= 1'b0;
+    end else begin
+      b1_valid_q <= beat_valid;
+      b2_valid_q <= b1_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    b1_stream_q <= beat_stream;
+    b1_data_q <= beat_data;
+    b2_stream_q <= b1_stream_q;
+    b2_data_q <= b1_data_q;
+  end
+
+  // Register the slot descriptor
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s1_valid_q <= 1'b0;
+    end else begin
+      s1_valid_q <= slot_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s1_stream_q <= slot_stream;
+    s1_first_q <= slot_first;
+    s1_set_q <= slot_set;
+    s1_dither_q <= slot_dither;
+  end
+
+  // Look up the read pointer and find the sample
+  assign c1_live = c1_stored_live || (c1_pointer == POINTER_START);
+  assign c1_sample = c1_pointer - POINTER_START;
+  assign c1_read = s1_valid_q && c1_live && (c1_sample[1:0] == 2'd0);
+  assign c1_bank = c1_sample[3:2] + s1_stream_q[1:0];
+
+  sdm_pointer_file u_pointer_file (
+    .clk           (core_clk),
+    .scan_en       (scan_en),
+    .write         (s2_valid_q && !s2_restarted),
+    .write_row     (s2_stream_q),
+    .write_pointer (s2_pointer_q + 9'd1),
+    .write_live    (s2_live_q),
+    .load          (restart_now | {64{core_reset}}),
+    .trim          (trim_q),
+    .pass_row      (s1_stream_q),
+    .pass_pointer  (c1_pointer),
+    .pass_live     (c1_stored_live),
+    .beat_row      (b2_stream_q),
+    .beat_pointer  (beat_pointer),
+    .beat_live     (beat_live)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s2_valid_q <= 1'b0;
+      s2_read_q <= 1'b0;
+    end else begin
+      s2_valid_q <= s1_valid_q;
+      s2_read_q <= c1_read;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s2_stream_q <= s1_stream_q;
+    s2_first_q <= s1_first_q;
+    s2_set_q <= s1_set_q;
+    s2_dither_q <= s1_dither_q;
+    s2_live_q <= c1_live;
+    s2_position_q <= c1_sample[1:0];
+    s2_word_q <= c1_sample[8:2];
+    s2_bank_q <= c1_bank;
+    s2_pointer_q <= c1_pointer;
+  end
+
+  // Advance the pointer a cycle after its lookup, unless the stream restarted in between
+  // A pass issued on the edge before a restart looked up the old pointer, and its update would
+  // overwrite the pointer that the restart loaded.
+  always_comb begin
+    s2_restarted = 1'b0;
+    for (int stream = 0; stream < 64; stream++) begin
+      s2_restarted = s2_restarted | ((s2_stream_q == 6'(stream)) && (restart_all_q[0] || restart_mask_q[0][stream]));
+    end
+  end
+
+  // Release the parked word 16 words ahead of this read
+  assign s2_release_word = s2_word_q + 7'd16;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s3_valid_q <= 1'b0;
+      s3_read_q <= 1'b0;
+    end else begin
+      s3_valid_q <= s2_valid_q;
+      s3_read_q <= s2_read_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s3_stream_q <= s2_stream_q;
+    s3_first_q <= s2_first_q;
+    s3_set_q <= s2_set_q;
+    s3_dither_q <= s2_dither_q;
+    s3_live_q <= s2_live_q;
+    s3_position_q <= s2_position_q;
+    s3_word_q <= s2_word_q;
+    s3_bank_q <= s2_bank_q;
+  end
+
+  // Compare the words stored for the stream with the word of the pass
+  assign s3_lead = s3_count - s3_word_q - 7'd1;
+  assign s3_present = s3_lead < 7'd32;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s4_valid_q <= 1'b0;
+    end else begin
+      s4_valid_q <= s3_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s4_stream_q <= s3_stream_q;
+    s4_first_q <= s3_first_q;
+    s4_set_q <= s3_set_q;
+    s4_dither_q <= s3_dither_q;
+    s4_live_q <= s3_live_q;
+    s4_read_q <= s3_read_q;
+    s4_position_q <= s3_position_q;
+    s4_bank_q <= s3_bank_q;
+    s4_present_q <= s3_present;
+  end
+
+  // Register the bank output or the forwarded word
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      s5_valid_q <= 1'b0;
+    end else begin
+      s5_valid_q <= s4_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    s5_stream_q <= s4_stream_q;
+    s5_first_q <= s4_first_q;
+    s5_set_q <= s4_set_q;
+    s5_dither_q <= s4_dither_q;
+    s5_live_q <= s4_live_q;
+    s5_read_q <= s4_read_q;
+    s5_position_q <= s4_position_q;
+    s5_present_q <= s4_present_q;
+    s5_word_q <= port_forward ? port_data : bank_read_data[s4_bank_q];
+  end
+
+  // Select the sample
+  assign s5_word = s5_read_q ? s5_word_q : {s5_file_samples, 16'd0};
+  assign s5_present = s5_read_q ? s5_present_q : s5_file_present;
+  assign s5_sample = s5_word[16 * s5_position_q +: 16];
+  assign s5_underrun = s5_valid_q && s5_live_q && !s5_present;
+
+  sdm_read_word_file u_read_word_file (
+    .clk           (core_clk),
+    .scan_en       (scan_en),
+    .write         (s5_valid_q && s5_read_q),
+    .write_row     (s5_stream_q),
+    .write_present (s5_present_q),
+    .write_samples (s5_word_q[63:16]),
+    .read_row      (s5_stream_q),
+    .read_present  (s5_file_present),
+    .read_samples  (s5_file_samples)
+  );
+
+  // Register the pass
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pass_valid_q <= 1'b0;
+    end else begin
+      pass_valid_q <= s5_valid_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pass_stream_q <= s5_stream_q;
+    pass_sample_q <= (s5_live_q && s5_present) ? s5_sample : 16'd0;
+    pass_first_q <= s5_first_q;
+    pass_set_q <= s5_set_q;
+    pass_dither_q <= s5_dither_q;
+  end
+
+  assign pass_valid = pass_valid_q;
+  assign pass_stream = pass_stream_q;
+  assign pass_sample = pass_sample_q;
+  assign pass_first = pass_first_q;
+  assign pass_set = pass_set_q;
+  assign pass_dither = pass_dither_q;
+
+  // Gather beats into words
+  sdm_gather_file u_gather_file (
+    .clk            (core_clk),
+    .scan_en        (scan_en),
+    .write          (w1_beat_q),
+    .write_row      (w1_stream_q),
+    .write_gather   (w1_data_q[31:0]),
+    .write_pending  (!w1_pending_q),
+    .write_count    (w1_word_q + 7'(w1_pending_q)),
+    .clear          (row_clear),
+    .read_row       (b2_stream_q),
+    .read_gather    (beat_gather),
+    .read_pending   (beat_pending),
+    .read_count     (beat_count),
+    .count_row      (s3_stream_q),
+    .count          (s3_count)
+  );
+
+  // Decide in the beat stage whether a completing word is dropped by a restart, held by the
+  // sweep, late or parked, so that the queue stage only gates the push
+  // A late word's first sample was already due, so its pass took zero and flagged the underrun
+  // and the word is discarded without a flag.
+  assign beat_sample = beat_pointer - POINTER_START;
+  assign beat_late = beat_live && reached(beat_sample, {beat_count, 2'd1});
+  assign beat_parked = beat_live ? !reached(beat_sample, {beat_count, 2'd1} - 9'd64) : (beat_count >= 7'd16);
+
+  always_comb begin
+    beat_kill = 1'b0;
+    beat_hold = 1'b0;
+    for (int stream = 0; stream < 64; stream++) begin
+      beat_kill = beat_kill | ((b2_stream_q == 6'(stream)) && (restart_all_q[0] || restart_mask_q[0][stream]));
+      beat_hold = beat_hold | ((b2_stream_q == 6'(stream)) && sweep_streams[stream]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      w1_beat_q <= 1'b0;
+    end else begin
+      w1_beat_q <= b2_valid_q;
+    end
+  end
+
+  // Keep an even beat in the gather data, or form the word from an odd beat
+  always_ff @(posedge core_clk) begin
+    w1_pending_q <= beat_pending;
+    w1_stream_q <= b2_stream_q;
+    w1_word_q <= beat_count;
+    w1_data_q <= {b2_data_q, beat_pending ? beat_gather : b2_data_q};
+    w1_kill_q <= beat_kill;
+    w1_hold_q <= beat_hold;
+    w1_late_q <= beat_late;
+    w1_parked_q <= beat_parked;
+  end
+
+  // Queue, drop or discard the word, with the write-back of the gather row in the same cycle
+  // The pointer lookup of the beat stage misses the two passes after it. The one in the bank
+  // stage may read this very word, which is then late, and either may release it.
+  assign w1_valid = w1_beat_q && w1_pending_q;
+  assign w1_read_now = s3_read_q && (s3_stream_q == w1_stream_q) && (s3_word_q == w1_word_q);
+  assign w1_released = (s2_read_q && (s2_stream_q == w1_stream_q) && (s2_release_word == w1_word_q)) || (s3_read_q && (s3_stream_q == w1_stream_q) && (s3_word_q + 7'd16 == w1_word_q));
+  assign w1_push = w1_valid && !w1_kill_q && !w1_late_q && !w1_read_now && !queue_full;
+  assign w1_drop = w1_valid && !w1_kill_q && !w1_late_q && !w1_read_now && queue_full;
+
+  sdm_write_queue #(
+    .DEPTH (QUEUE_DEPTH)
+  ) u_write_queue (
+    .clk            (core_clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .push           (w1_push),
+    .push_stream    (w1_stream_q),
+    .push_word      (w1_word_q[4:0]),
+    .push_bank      (w1_word_q[1:0] + w1_stream_q[1:0]),
+    .push_parked    (w1_parked_q && !w1_released),
+    .push_hold      (w1_hold_q),
+    .push_data      (w1_data_q),
+    .full           (queue_full),
+    .unpark         (s2_read_q),
+    .unpark_stream  (s2_stream_q),
+    .unpark_word    (s2_release_word[4:0]),
+    .next_read      (s2_read_q),
+    .next_read_bank (s2_bank_q),
+    .read           (s3_read_q),
+    .read_stream    (s3_stream_q),
+    .read_word      (s3_word_q[4:0]),
+    .flush_all      (restart_all_q[1]),
+    .sweep_start    (|restart_mask_q[1]),
+    .sweep_mask     (restart_mask_q[1]),
+    .sweep_streams  (sweep_streams),
+    .port_forward   (port_forward),
+    .port_write     (port_write),
+    .port_bank      (port_bank),
+    .port_address   (port_address),
+    .port_data      (port_data)
+  );
+
+  // Drive the banks, the read of the bank stage first
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic bank_read;
+
+    assign bank_read = s3_read_q && (s3_bank_q == bank);
+    assign bank_write[bank] = port_write && (port_bank == bank);
+    assign bank_enable[bank] = bank_read || bank_write[bank];
+    assign bank_address[bank] = bank_read ? {s3_stream_q, s3_word_q[3:2]} : port_address;
+
+    sdm_bank_ram u_bank (
+      .clk        (core_clk),
+      .enable     (bank_enable[bank]),
+      .write      (bank_write[bank]),
+      .address    (bank_address[bank]),
+      .write_data (port_data),
+      .read_data  (bank_read_data[bank])
+    );
+  end
+
+  // Decode the register accesses
+  assign cfg_flags = cfg_valid && (cfg_addr[15:4] == 12'h003);
+  assign cfg_trim = cfg_valid && (cfg_addr[15:8] == 8'h03);
+
+  always_comb begin
+    cfg_trim_value = '0;
+    for (int stream = 0; stream < 64; stream++) begin
+      cfg_trim_value = cfg_trim_value | ({6{cfg_addr[7:2] == 6'(stream)}} & trim_q[stream]);
+    end
+  end
+
+  always_comb begin
+    case (cfg_addr[3:2])
+      2'd0: cfg_read_value = underrun_q[31:0];
+      2'd1: cfg_read_value = underrun_q[63:32];
+      2'd2: cfg_read_value = overflow_q[31:0];
+      default: cfg_read_value = overflow_q[63:32];
+    endcase
+    if (cfg_trim) begin
+      cfg_read_value = {26'd0, cfg_trim_value};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      cfg_ack_q <= 1'b0;
+    end else begin
+      cfg_ack_q <= cfg_flags || cfg_trim;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_rdata_q <= cfg_write ? 32'd0 : cfg_read_value;
+  end
+
+  assign cfg_ack_align = cfg_ack_q;
+  assign cfg_error_align = 1'b0;
+  assign cfg_rdata_align = cfg_rdata_q;
+
+  // Hold the trims, one gated row per stream
+  for (genvar stream = 0; stream < 64; stream++) begin : g_trim
+    logic       row_clk;
+    logic       row_enable;
+    logic [5:0] row_q;
+
+    assign row_enable = core_reset || (cfg_trim && cfg_write && (cfg_addr[7:2] == stream));
+
+    sdm_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (row_enable),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_q <= core_reset ? 6'd0 : cfg_wdata[5:0];
+    end
+
+    assign trim_q[stream] = row_q;
+  end
+
+  // Keep the sticky error bits, a new error winning over a clear in the same cycle
+  for (genvar stream = 0; stream < 64; stream++) begin : g_flag
+    assign underrun_set[stream] = s5_underrun && (s5_stream_q == stream);
+    assign overflow_set[stream] = w1_drop && (w1_stream_q == stream);
+  end
+
+  assign underrun_clear[31:0] = (cfg_flags && cfg_write && (cfg_addr[3:2] == 2'd0)) ? cfg_wdata : 32'd0;
+  assign underrun_clear[63:32] = (cfg_flags && cfg_write && (cfg_addr[3:2] == 2'd1)) ? cfg_wdata : 32'd0;
+  assign overflow_clear[31:0] = (cfg_flags && cfg_write && (cfg_addr[3:2] == 2'd2)) ? cfg_wdata : 32'd0;
+  assign overflow_clear[63:32] = (cfg_flags && cfg_write && (cfg_addr[3:2] == 2'd3)) ? cfg_wdata : 32'd0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      underrun_q <= '0;
+      overflow_q <= '0;
+      underrun_any_q <= 1'b0;
+      overflow_any_q <= 1'b0;
+    end else begin
+      underrun_q <= (underrun_q & ~underrun_clear) | underrun_set;
+      overflow_q <= (overflow_q & ~overflow_clear) | overflow_set;
+      underrun_any_q <= |underrun_q;
+      overflow_any_q <= |overflow_q;
+    end
+  end
+
+  assign flag_underrun_any = underrun_any_q;
+  assign flag_overflow_any = overflow_any_q;
+
+endmodule
