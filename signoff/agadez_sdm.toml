@@ -1,0 +1,110 @@
+# agadez_sdm sign-off
+
+include = "signoff/agadez_sdm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/agadez_sdm/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/agadez_sdm/base/6_final.odb"
+gds = "build/flow/results/asap7/agadez_sdm/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after placement, so the synthesized netlist has neither"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin with one synchronizer for each of clk_core, clk_half and clk_quarter, which asserts at once and releases on the second edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "outside pin with one synchronizer on hclk, which asserts at once and releases on the second edge"
+
+# register handshake between hclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q*", "u_regs.echo_q*"]
+to = ["u_regs.u_request_sync.stage1_q*", "u_regs.u_echo_sync.stage1_q*"]
+reason = "request level and core-down echo, each through a two-flop synchronizer into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q*", "u_regs.core_down_q*"]
+to = ["u_regs.u_ack_sync.stage1_q*", "u_regs.u_down_sync.stage1_q*"]
+reason = "acknowledge level and core-down flag, each through a two-flop synchronizer into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sched.irq_level*"]
+to = ["u_regs.u_irq_sync.stage1_q*"]
+reason = "interrupt level through a two-flop synchronizer into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_addr_q*", "u_regs.bus_write_q*", "u_regs.bus_wdata_q*"]
+reason = "address, direction and write data are held from before the request rises until it is answered, and clk_core captures them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.error_hold_q*", "u_regs.rdata_hold_q*"]
+reason = "answer is held from before the acknowledge rises until the request is withdrawn, and hclk reads it only after the synchronized acknowledge"
+
+# power and drop
+# Feed points lie every 50 um along each M9 strap, where the hub's bumps meet the block. The
+# floorplan check holds them to the placed database and prints the new list when the straps move.
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9", 10.76, 20.47], ["M9", 10.76, 70.47], ["M9", 10.76, 120.47],
+    ["M9", 32.36, 20.47], ["M9", 32.36, 70.47], ["M9", 32.36, 120.47],
+    ["M9", 53.96, 20.47], ["M9", 53.96, 70.47], ["M9", 53.96, 120.47],
+    ["M9", 75.56, 20.47], ["M9", 75.56, 70.47], ["M9", 75.56, 120.47],
+    ["M9", 97.16, 20.47], ["M9", 97.16, 70.47], ["M9", 97.16, 120.47],
+    ["M9", 118.76, 20.47], ["M9", 118.76, 70.47], ["M9", 118.76, 120.47],
+    ["M9", 140.36, 20.47], ["M9", 140.36, 70.47], ["M9", 140.36, 120.47],
+    ["M9", 161.96, 20.47], ["M9", 161.96, 70.47], ["M9", 161.96, 120.47],
+    ["M9", 183.56, 20.47], ["M9", 183.56, 70.47], ["M9", 183.56, 120.47],
+    ["M9", 205.16, 20.47], ["M9", 205.16, 70.47], ["M9", 205.16, 120.47],
+]
+sources.VSS = [
+    ["M9", 7.56, 20.47], ["M9", 7.56, 70.47], ["M9", 7.56, 120.47],
+    ["M9", 29.16, 20.47], ["M9", 29.16, 70.47], ["M9", 29.16, 120.47],
+    ["M9", 50.76, 20.47], ["M9", 50.76, 70.47], ["M9", 50.76, 120.47],
+    ["M9", 72.36, 20.47], ["M9", 72.36, 70.47], ["M9", 72.36, 120.47],
+    ["M9", 93.96, 20.47], ["M9", 93.96, 70.47], ["M9", 93.96, 120.47],
+    ["M9", 115.56, 20.47], ["M9", 115.56, 70.47], ["M9", 115.56, 120.47],
+    ["M9", 137.16, 20.47], ["M9", 137.16, 70.47], ["M9", 137.16, 120.47],
+    ["M9", 158.76, 20.47], ["M9", 158.76, 70.47], ["M9", 158.76, 120.47],
+    ["M9", 180.36, 20.47], ["M9", 180.36, 70.47], ["M9", 180.36, 120.47],
+    ["M9", 201.96, 20.47], ["M9", 201.96, 70.47], ["M9", 201.96, 120.47],
+]
