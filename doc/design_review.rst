@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed by engineers who had no part in it and worked only from the requirements and the plan. Each finding below comes with the case that fails, and each was fixed in the plan before design work. DR-01 to DR-11 come from the first review. DR-12 to DR-16 come from a second review of the revised plan, and each of those cases held once its fix was in. The last column names the testbench run (``+test=NAME``) or the check that covers the finding.
+Each finding below is a case that fails in the plan, worked through from the requirements and the plan alone, and each was fixed in the plan before design work. DR-01 to DR-11 were found first. DR-12 to DR-16 were found in the revised plan, and each of those cases held once its fix was in. The last column names the testbench run (``+test=NAME``) or the check that covers the finding, and the README says which of those pass today. DR-17 and DR-18 were found while the specification and the reference model were written.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +93,13 @@ The plan was reviewed by engineers who had no part in it and worked only from th
      - medium
      - A trim takes effect only at the stream's restart (sync, enable or RESTART request). Passes before the first sample take fill samples of 0 without error.
      - ``test=restart_trim``
+   * - DR-17
+     - The plan's minimum delay of a few samples is too short for the ingress schedule. With the channelizer sending due beats most-slots first, a 2-slot stream among 3-slot streams was found 124 core cycles late, so the odd beat of a word misses the pass that reads the word's first sample.
+     - high
+     - The minimum delay is 8 samples. Trims of 60 to 63 then park one word per stream, and the write queue holds 97 words.
+     - ``test=trim_edges``, ``test=workload``
+   * - DR-18
+     - With the output fed back into the a states and each b state taking the old a state, the closed loop's state matrix has a determinant of 1 for any coefficients, so no stable noise transfer function exists and the states drift until overload clears them.
+     - high
+     - The output is fed back into the b states, and both updates are checked for overload. The testbench's coefficients place every closed-loop pole within a radius of 0.92.
+     - ``test=overload``, ``test=workload``
