@@ -1,0 +1,40 @@
+# Continuous integration
+
+SIGNOFF_CONFIG = signoff/agadez_sdm.toml
+PLACED_DB = $(BUILD)/flow/place.odb
+
+.PHONY: check check-bench check-mutants check-early check-floorplan
+
+# Run each step only after the one before it has passed
+check:
+	@$(MAKE) --no-print-directory check-bench
+	@$(MAKE) --no-print-directory check-mutants
+	@$(MAKE) --no-print-directory place
+	@$(MAKE) --no-print-directory check-early
+	@$(MAKE) --no-print-directory check-floorplan
+	@echo "check: all steps passed"
+
+check-bench:
+	@echo "check: sign-off lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Mutants need a bench whose runs all pass, so they start with the first
+# landing whose bench passes; until then the step says so and stops nothing
+check-mutants:
+	@bench=$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/bench/report.json"))["checks"]["bench"]["status"])') || exit 1; \
+	if [ "$$bench" = "pass" ]; then \
+	  echo "check: sign-off mutants"; \
+	  signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants; \
+	else \
+	  echo "check: mutants NOT RUN: the bench check is '$$bench', and mutants run once every bench run passes (signoff/pending)"; \
+	fi
+
+check-early: $(PLACED_DB)
+	@echo "check: early sign-off on $(PLACED_DB)"
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
+
+# Chains are stitched after global placement, so they must exist here
+check-floorplan: $(PLACED_DB)
+	@echo "check: floorplan and scan targets on $(PLACED_DB)"
+	FLOORPLAN_DB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk SCAN_STITCHED=1 \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,4 @@
+# Supply connections
+
+# Connect the cells that placement added since the grid was built
+connect_supplies

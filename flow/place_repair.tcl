@@ -1,0 +1,113 @@
+# Timing repair after detailed placement
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(REPORTS_DIR)
+
+# Write setup WNS, TNS and failing endpoints per clock, and the worst hold slack
+proc report_clock_slack { file } {
+  set stream [open $file w]
+  puts $stream [format "%-12s %10s %12s %10s" clock wns_ps tns_ps failing]
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -path_group $name -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0.0]
+    set tns 0.0
+    set wns 0.0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set tns [expr {$tns + $slack}]
+      set wns [expr {min($wns, $slack)}]
+    }
+    set line [format "%-12s %10.1f %12.1f %10d" $name $wns $tns [llength $paths]]
+    puts $stream $line
+    puts "place_repair: $line"
+  }
+  set line [format "%-12s %10.1f" hold [worst_slack -min]]
+  puts $stream $line
+  puts "place_repair: $line"
+  close $stream
+}
+
+# Count cells by threshold voltage, leaving out taps and macros
+proc report_cell_mix { } {
+  set counts(all) 0
+  set counts(SL) 0
+  set area 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] eq "BLOCK" || [string match TAPCELL* [$master getName]] } {
+      continue
+    }
+    incr counts(all)
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr counts(SL)
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "place_repair: %d cells, %.1f um2, %.2f %% SLVT" $counts(all) $area \
+    [expr {100.0 * $counts(SL) / $counts(all)}]]
+}
+
+# Write slew, capacitance and fanout violations and count them
+proc report_electrical { tag } {
+  set file $::env(REPORTS_DIR)/place_repair_electrical_$tag.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set stream [open $file]
+  set count [regexp -all {VIOLATED} [read $stream]]
+  close $stream
+  puts "place_repair: $count slew, capacitance and fanout violations $tag repair"
+}
+
+# Report timing as detailed placement left it
+estimate_parasitics -placement
+puts "place_repair: before repair, ideal clocks"
+report_cell_mix
+report_electrical before
+report_clock_slack $reports/place_repair_before.txt
+
+# Repair slew, capacitance and fanout with scan_en and scan_mode free. The
+# functional SDC holds both constant, and repair_design leaves constant nets
+# alone, so scan_en would keep driving every scan flop unbuffered. The clock
+# muxes on scan_mode are released meanwhile, because repair cannot buffer a
+# net that reaches held cells (RSZ-3006).
+set mode_ports [get_ports {scan_en scan_mode}]
+set clock_muxes [get_cells u_clocks.u_*_mux.u_*]
+unset_case_analysis $mode_ports
+unset_dont_touch $clock_muxes
+log_cmd repair_design -verbose
+set_dont_touch $clock_muxes
+set_case_analysis 0 $mode_ports
+
+# Repair setup
+log_cmd repair_timing -setup -verbose
+
+# Legalize the new and resized cells and connect their supplies
+log_cmd detailed_placement
+optimize_mirroring
+check_placement -verbose
+connect_supplies
+
+# Report timing after repair, and the worst paths of each clock
+estimate_parasitics -placement
+puts "place_repair: after repair, ideal clocks"
+report_cell_mix
+report_electrical after
+report_clock_slack $reports/place_repair_after.txt
+set paths_file $reports/place_repair_paths.txt
+file delete $paths_file
+foreach clock [get_clocks *] {
+  report_checks -path_delay max -group_path_count 5 -path_group [get_name $clock] \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths_file
+}
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths_file
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 \
+  > $reports/place_repair_endpoints.txt
+puts "place_repair: worst paths per clock in $paths_file"
+
+write_db $::env(RESULTS_DIR)/3_6_place_repair.odb

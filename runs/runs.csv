@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place-01,2026-12-22,448af29+,global placement (check failed),-86.8,-4285.6,22.7,0.193,,12134.3,81189
+place-02,2026-12-22,52e3ddd+,global placement (check failed),-105.6,-5164.8,,0.194,,12140.6,81243
+detail-03,2026-12-22,52e3ddd+,detailed placement,-104.0,-5080.4,27.8,0.195,,12141.5,81262
+place-04,2026-12-22,03ecb66+,global placement,-141.2,-10645.4,,,,11428.3,69417
+place-05,2026-12-22,03ecb66+,global placement,-132.2,-5233.3,22.5,,,11426.7,69395
+repair-06,2026-12-22,03ecb66+,placement repair,-76.7,-1040.1,23.2,0,,11433.4,69459
+place-07,2026-12-22,03ecb66+,global placement,-99.9,-3719.1,26.3,,,11524.2,70190
+repair-08,2026-12-22,03ecb66+,placement repair,-40.0,-298.4,26.7,,,11529.6,70245
+place-09,2026-12-22,03ecb66+,global placement,-104.6,-3103.9,23.5,,,11476.4,69155
+repair-10,2026-12-23,03ecb66+,placement repair,-42.8,-388.5,24.0,0,,11794.1,70510
