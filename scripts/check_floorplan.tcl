@@ -416,7 +416,7 @@ foreach inst $scan_flops {
 }
 
 # The next chain cells and the ports that a net reaches, through buffers that
-# repair may have added
+# repair may have added and the scan_mode gates that the stitching inserts
 proc chain_reach { net } {
   set cells {}
   set ports {}
@@ -434,7 +434,7 @@ proc chain_reach { net } {
         lappend cells $inst
       } elseif { $pin eq "D" && [string match scan_lockup* [$inst getName]] } {
         lappend cells $inst
-      } elseif { $pin eq "A" && [regexp {^(BUF|HB)} $master] } {
+      } elseif { $pin eq "A" && ([regexp {^(BUF|HB)} $master] || [regexp {^scan_(out_gate_[0-9]+|lockup_[0-9]+_[0-9]+_gate)$} [$inst getName]]) } {
         set output [[$inst findITerm Y] getNet]
         if { $output ne "NULL" } {
           lappend waiting $output
