@@ -66,9 +66,9 @@ proc place_one { inst x y orientation } {
     [[$inst getMaster] getName] $orientation $x $y]
 }
 
-# Find the alignment banks by master and pattern, and order them by bank number.
-# The number is the first one after "bank", so u_align.u_bank2.u_ram and a
-# generate name such as u_align.g_bank[2].u_bank.u_ram both give 2.
+# Find the alignment banks by master and name, in the order of the first number
+# after "bank". Both u_align.u_bank2.u_ram and a generate name such as
+# u_align.g_bank[2].u_bank.u_ram are bank 2.
 set bank_entries {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -87,6 +87,8 @@ if { $bank_numbers ne {0 1 2 3} } {
     numbered {$bank_numbers}."
 }
 set banks [lmap entry $bank_entries {lindex $entry 1}]
+
+# Find the loop and packer macros
 set coefficients {}
 foreach index {0 1 2 3} {
   lappend coefficients [find_macro fakeregfile_128x64 u_loop.u_coef$index.u_ram]

@@ -45,4 +45,6 @@ clk_half, clk_quarter and hclk met setup before and after. Cell area rose from
 west, 55.9 % loop, 42.9 % east, with macros). Read at both corners in one
 session, the repaired database gave -76.7 ps of setup at SS and a hold slack of
 -14.8 ps at FF with ideal clocks, which the stages after the clock tree must
-repair. Clock tree synthesis and routing were not run.
+repair. A global route of the repaired database (M2 to M7, the kit's
+adjustment of 0.25, no clock nets defined) ended without overflow, at 22.4 %
+usage. Clock tree synthesis and detailed routing were not run.

@@ -50,7 +50,10 @@ floorplan 74 s, global placement and checks 211 s), and ``make place-repair``
 3 min (detailed placement 63 s, repair and checks 116 s).
 
 A global route of the repaired database (M2 to M7, the kit's adjustment of
-0.25, no clock nets defined) is in the table of runs as the overflow
-estimate. The worst path is unchanged in kind from repair-08: nine MAJx2 cells
-along the end of a resonator multiplier's final addition. Shift-mode
+0.25, no clock nets defined) ended without overflow, at 21.8 % usage and
+652,084 um of wire. It took 76 s, against 9 min 50 s for the same trial on
+repair-06, where scan_en was still one net of 15,919 pins.
+
+The worst path is unchanged in kind from repair-08, with nine MAJx2 cells along
+the end of a resonator multiplier's final addition (synth-11). Shift-mode
 timing and hold at FF were not checked on this database.

@@ -9,3 +9,8 @@ place-07,2026-12-22,03ecb66+,global placement,-99.9,-3719.1,26.3,,,11524.2,70190
 repair-08,2026-12-22,03ecb66+,placement repair,-40.0,-298.4,26.7,,,11529.6,70245
 place-09,2026-12-22,03ecb66+,global placement,-104.6,-3103.9,23.5,,,11476.4,69155
 repair-10,2026-12-23,03ecb66+,placement repair,-42.8,-388.5,24.0,0,,11794.1,70510
+synth-11,2026-12-23,03ecb66+,placement repair,0.3,0.0,30.4,,,11627.8,73861
+place-12,2026-12-23,03ecb66+,global placement,-47.0,-622.8,30.3,,,11314.8,72545
+repair-13,2026-12-23,03ecb66+,placement repair,0.3,0.0,30.4,0,,11627.8,73861
+place-14,2026-12-23,64cdc8f,global placement,-39.0,-236.5,25.6,,,11351.1,73148
+repair-15,2026-12-23,64cdc8f,placement repair,-0.5,-1.2,25.6,,,11664.0,74458

@@ -48,6 +48,13 @@ hold WNS after repair (ps)         24.0                   30.4
 
 The area script met setup at placement with ideal clocks and needed 33
 resizes and 3 buffers to do it. It is now the flow's setting (ABC_AREA in
-flow/config.mk), and place-12 and repair-13 are the runs that record it.
+flow/config.mk). place-12 and repair-13 repeated this run with it from an empty
+build folder and gave the same figures. ``make place`` then took 6 min 10 s
+(synthesis 99 s, floorplan 50 s, global placement and checks 222 s), and
+``make place-repair`` 3 min (detailed placement 86 s, repair and checks 93 s).
+A global route of repair-13 (M2 to M7, the kit's adjustment of 0.25, no clock
+nets defined) ended without overflow, at 19.9 % usage and 599,468 um of wire.
+
 Repair stops at zero slack, so the clock tree starts with no setup margin at
-SS.
+SS. Read at both corners, repair-13 gave a hold slack of -12.9 ps at FF with
+ideal clocks, which is left to the hold repair after the tree.
