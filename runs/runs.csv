@@ -14,3 +14,4 @@ place-12,2026-12-23,03ecb66+,global placement,-47.0,-622.8,30.3,,,11314.8,72545
 repair-13,2026-12-23,03ecb66+,placement repair,0.3,0.0,30.4,0,,11627.8,73861
 place-14,2026-12-23,64cdc8f,global placement,-39.0,-236.5,25.6,,,11351.1,73148
 repair-15,2026-12-23,64cdc8f,placement repair,-0.5,-1.2,25.6,,,11664.0,74458
+place-16,2026-12-23,64cdc8f+,global placement (check failed),-69.5,-700.5,,,,14664.3,90090
