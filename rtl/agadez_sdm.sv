@@ -68,6 +68,7 @@ module agadez_sdm (
   logic [63:0]      active_set;
   logic [63:0]      flip_armed_mask;
   logic [63:0][3:0] stream_slots;
+  logic [63:0]      stream_active;
   logic             irq_level;
 
   // Alignment to loop
@@ -151,6 +152,7 @@ module agadez_sdm (
     .restart_all       (restart_all),
     .restart_strobe    (restart_strobe),
     .restart_mask      (restart_mask),
+    .stream_active     (stream_active),
     .beat_valid        (beat_valid),
     .beat_stream       (beat_stream),
     .beat_data         (beat_data),
@@ -199,6 +201,11 @@ module agadez_sdm (
     .flip_armed_mask   (flip_armed_mask),
     .stream_slots      (stream_slots)
   );
+
+  // A stream has slots in the active table when its slot count is not zero
+  for (genvar s = 0; s < 64; s++) begin : g_stream_active
+    assign stream_active[s] = |stream_slots[s];
+  end
 
   sdm_loop u_loop (
     .core_clk        (core_clk),

@@ -1,8 +1,8 @@
 // Sample alignment
 
 module sdm_align #(
-  parameter int ALIGN_MIN_DELAY = 4,
-  parameter int QUEUE_DEPTH = 24
+  parameter int ALIGN_MIN_DELAY = 8,
+  parameter int QUEUE_DEPTH = 97
 ) (
   input  logic        core_clk,
   input  logic        core_reset,
@@ -15,6 +15,7 @@ module sdm_align #(
   input  logic        restart_all,
   input  logic        restart_strobe,
   input  logic [63:0] restart_mask,
+  input  logic [63:0] stream_active,
   input  logic        beat_valid,
   input  logic [5:0]  beat_stream,
   input  logic [31:0] beat_data,
@@ -44,17 +45,15 @@ module sdm_align #(
   endfunction
 
   logic [63:0]       restart_now;
-  logic              restart_all_q [2];
-  logic [63:0]       restart_mask_q [2];
-  logic [63:0]       restart_late;
+  logic [63:0]       restart_held_q;
+  logic [6:1]        restart_strobe_q;
+  logic [6:1]        restart_all_q;
   logic [63:0]       row_clear;
 
-  logic              b1_valid_q;
-  logic [5:0]        b1_stream_q;
-  logic [31:0]       b1_data_q;
-  logic              b2_valid_q;
-  logic [5:0]        b2_stream_q;
-  logic [31:0]       b2_data_q;
+  logic              beat_active;
+  logic [4:1]        delay_valid_q;
+  logic [5:0]        delay_stream_q [4:1];
+  logic [31:0]       delay_data_q [4:1];
 
   logic [63:0][5:0]  trim_q;
   logic [5:0]        cfg_trim_value;
@@ -109,6 +108,9 @@ module sdm_align #(
   logic [1:0]        s4_position_q;
   logic [1:0]        s4_bank_q;
   logic              s4_present_q;
+  logic              s4_file_present;
+  logic [47:0]       s4_file_samples;
+  logic [15:0]       s4_file_sample;
 
   logic              s5_valid_q;
   logic [5:0]        s5_stream_q;
@@ -117,12 +119,13 @@ module sdm_align #(
   logic [15:0]       s5_dither_q;
   logic              s5_live_q;
   logic              s5_read_q;
-  logic [1:0]        s5_position_q;
   logic              s5_present_q;
   logic [63:0]       s5_word_q;
-  logic              s5_file_present;
-  logic [47:0]       s5_file_samples;
+  logic              s5_forward_q;
+  logic [63:0]       s5_forward_word_q;
   logic [63:0]       s5_word;
+  logic              s5_file_present_q;
+  logic [15:0]       s5_file_sample_q;
   logic              s5_present;
   logic [15:0]       s5_sample;
   logic              s5_underrun;
@@ -133,11 +136,8 @@ module sdm_align #(
   logic [8:0]        beat_pointer;
   logic              beat_live;
 
-  logic [8:0]        beat_sample;
   logic              beat_kill;
   logic              beat_hold;
-  logic              beat_late;
-  logic              beat_parked;
   logic [63:0]       sweep_streams;
 
   logic              w1_beat_q;
@@ -146,12 +146,16 @@ module sdm_align #(
   logic [5:0]        w1_stream_q;
   logic [6:0]        w1_word_q;
   logic [63:0]       w1_data_q;
+  logic [8:0]        w1_pointer_q;
+  logic              w1_live_q;
   logic              w1_kill_q;
   logic              w1_hold_q;
-  logic              w1_late_q;
-  logic              w1_parked_q;
+  logic [8:0]        w1_lead;
+  logic              w1_late;
+  logic              w1_parked;
   logic              w1_released;
   logic              w1_read_now;
+  logic              w1_store;
   logic              w1_push;
   logic              w1_drop;
 
@@ -172,6 +176,7 @@ module sdm_align #(
   logic              pass_first_q;
   logic              pass_set_q;
   logic [15:0]       pass_dither_q;
+  logic              pass_underrun_q;
 
   logic [63:0]       underrun_q;
   logic [63:0]       overflow_q;
@@ -181,52 +186,69 @@ module sdm_align #(
   logic [63:0]       overflow_clear;
   logic              underrun_any_q;
   logic              overflow_any_q;
+  logic              drop_q;
+  logic [5:0]        drop_stream_q;
   logic              cfg_flags;
   logic              cfg_trim;
   logic              cfg_ack_q;
   logic [31:0]       cfg_rdata_q;
   logic [31:0]       cfg_read_value;
 
-  // Decode restarts
-  // A restart arrives with the descriptor of slot 0 of its frame. The read pointers load at once
-  // for that slot, but the word counts, the beat stage and the queue see it two cycles later,
-  // after the last pass issued before the restart has looked up its word. Beats are delayed by the
-  // same two cycles, so the first beat captured in the new frame meets the cleared state.
+  // Load the read pointers of restarted streams on the edge after the restart
+  // A restart arrives with the descriptor of slot 0 of its frame, so the pointer is ready for it.
   assign restart_now = {64{restart_all}} | ({64{restart_strobe}} & restart_mask);
 
+  // Hold the restart mask and delay the restart strobes
+  // Restarts come at most once a frame, so the held mask serves every delayed strobe.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      restart_all_q[0] <= 1'b0;
-      restart_all_q[1] <= 1'b0;
-      restart_mask_q[0] <= '0;
-      restart_mask_q[1] <= '0;
-    end else begin
-      restart_all_q[0] <= restart_all;
-      restart_all_q[1] <= restart_all_q[0];
-      restart_mask_q[0] <= {64{restart_strobe}} & restart_mask;
-      restart_mask_q[1] <= restart_mask_q[0];
-    end
-  end
-
-  assign restart_late = {64{restart_all_q[1]}} | restart_mask_q[1];
-  assign row_clear = restart_late | {64{core_reset}};
-
-  // Delay the beats by two cycles
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      b1_valid_q <= 1'b0;
-      b2_valid_q <= 1'b0;
-    end else begin
-      b1_valid_q <= beat_valid;
-      b2_valid_q <= b1_valid_q;
+      restart_held_q <= '0;
+    end else if (restart_strobe) begin
+      restart_held_q <= restart_mask;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    b1_stream_q <= beat_stream;
-    b1_data_q <= beat_data;
-    b2_stream_q <= b1_stream_q;
-    b2_data_q <= b1_data_q;
+    if (core_reset) begin
+      restart_strobe_q <= '0;
+      restart_all_q <= '0;
+    end else begin
+      restart_strobe_q <= {restart_strobe_q[5:1], restart_strobe};
+      restart_all_q <= {restart_all_q[5:1], restart_all};
+    end
+  end
+
+  // Clear the write state of restarted streams seven edges after the restart
+  // The last beat of the old numbering, captured on the restart edge, writes its row back on the
+  // edge of the clear, which wins, and the first new beat, captured two edges later, looks its row
+  // up after it.
+  assign row_clear = ({64{restart_strobe_q[6]}} & restart_held_q) | {64{restart_all_q[6] || core_reset}};
+
+  // Delay beats of streams with slots by four cycles
+  // A beat then reaches the queue seven edges after its capture, in time for a pass issued four
+  // edges after the capture to find it.
+  always_comb begin
+    beat_active = 1'b0;
+    for (int stream = 0; stream < 64; stream++) begin
+      beat_active = beat_active | ((beat_stream == 6'(stream)) && stream_active[stream]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      delay_valid_q <= '0;
+    end else begin
+      delay_valid_q <= {delay_valid_q[3:1], beat_valid && beat_active};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    delay_stream_q[1] <= beat_stream;
+    delay_data_q[1] <= beat_data;
+    for (int stage = 2; stage <= 4; stage++) begin
+      delay_stream_q[stage] <= delay_stream_q[stage - 1];
+      delay_data_q[stage] <= delay_data_q[stage - 1];
+    end
   end
 
   // Register the slot descriptor
@@ -263,7 +285,7 @@ module sdm_align #(
     .pass_row      (s1_stream_q),
     .pass_pointer  (c1_pointer),
     .pass_live     (c1_stored_live),
-    .beat_row      (b2_stream_q),
+    .beat_row      (delay_stream_q[4]),
     .beat_pointer  (beat_pointer),
     .beat_live     (beat_live)
   );
@@ -296,8 +318,9 @@ module sdm_align #(
   always_comb begin
     s2_restarted = 1'b0;
     for (int stream = 0; stream < 64; stream++) begin
-      s2_restarted = s2_restarted | ((s2_stream_q == 6'(stream)) && (restart_all_q[0] || restart_mask_q[0][stream]));
+      s2_restarted = s2_restarted | ((s2_stream_q == 6'(stream)) && restart_held_q[stream]);
     end
+    s2_restarted = restart_all_q[1] || (restart_strobe_q[1] && s2_restarted);
   end
 
   // Release the parked word 16 words ahead of this read
@@ -348,7 +371,17 @@ module sdm_align #(
     s4_present_q <= s3_present;
   end
 
-  // Register the bank output or the forwarded word
+  // Take samples 1 to 3 of the current word from the read-word file
+  // A read happens only at position 0, where the bank stage supplies the sample.
+  always_comb begin
+    case (s4_position_q)
+      2'd1: s4_file_sample = s4_file_samples[15:0];
+      2'd2: s4_file_sample = s4_file_samples[31:16];
+      default: s4_file_sample = s4_file_samples[47:32];
+    endcase
+  end
+
+  // Register the bank output and the forwarded word
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       s5_valid_q <= 1'b0;
@@ -364,27 +397,32 @@ module sdm_align #(
     s5_dither_q <= s4_dither_q;
     s5_live_q <= s4_live_q;
     s5_read_q <= s4_read_q;
-    s5_position_q <= s4_position_q;
     s5_present_q <= s4_present_q;
-    s5_word_q <= port_forward ? port_data : bank_read_data[s4_bank_q];
+    s5_word_q <= bank_read_data[s4_bank_q];
+    s5_forward_q <= port_forward;
+    s5_forward_word_q <= port_data;
+    s5_file_present_q <= s4_file_present;
+    s5_file_sample_q <= s4_file_sample;
   end
 
   // Select the sample
-  assign s5_word = s5_read_q ? s5_word_q : {s5_file_samples, 16'd0};
-  assign s5_present = s5_read_q ? s5_present_q : s5_file_present;
-  assign s5_sample = s5_word[16 * s5_position_q +: 16];
+  assign s5_word = s5_forward_q ? s5_forward_word_q : s5_word_q;
+  assign s5_present = s5_read_q ? s5_present_q : s5_file_present_q;
+  assign s5_sample = s5_read_q ? s5_word[15:0] : s5_file_sample_q;
   assign s5_underrun = s5_valid_q && s5_live_q && !s5_present;
 
+  // Keep the word of a read for the next three passes of the stream
+  // The next pass of the stream looks the row up no earlier than two cycles after this write.
   sdm_read_word_file u_read_word_file (
     .clk           (core_clk),
     .scan_en       (scan_en),
     .write         (s5_valid_q && s5_read_q),
     .write_row     (s5_stream_q),
     .write_present (s5_present_q),
-    .write_samples (s5_word_q[63:16]),
-    .read_row      (s5_stream_q),
-    .read_present  (s5_file_present),
-    .read_samples  (s5_file_samples)
+    .write_samples (s5_word[63:16]),
+    .read_row      (s4_stream_q),
+    .read_present  (s4_file_present),
+    .read_samples  (s4_file_samples)
   );
 
   // Register the pass
@@ -404,6 +442,14 @@ module sdm_align #(
     pass_dither_q <= s5_dither_q;
   end
 
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      pass_underrun_q <= 1'b0;
+    end else begin
+      pass_underrun_q <= s5_underrun;
+    end
+  end
+
   assign pass_valid = pass_valid_q;
   assign pass_stream = pass_stream_q;
   assign pass_sample = pass_sample_q;
@@ -417,11 +463,11 @@ module sdm_align #(
     .scan_en        (scan_en),
     .write          (w1_beat_q),
     .write_row      (w1_stream_q),
-    .write_gather   (w1_data_q[31:0]),
+    .write_gather   (w1_data_q[63:32]),
     .write_pending  (!w1_pending_q),
     .write_count    (w1_word_q + 7'(w1_pending_q)),
     .clear          (row_clear),
-    .read_row       (b2_stream_q),
+    .read_row       (delay_stream_q[4]),
     .read_gather    (beat_gather),
     .read_pending   (beat_pending),
     .read_count     (beat_count),
@@ -429,51 +475,56 @@ module sdm_align #(
     .count          (s3_count)
   );
 
-  // Decide in the beat stage whether a completing word is dropped by a restart, held by the
-  // sweep, late or parked, so that the queue stage only gates the push
-  // A late word's first sample was already due, so its pass took zero and flagged the underrun
-  // and the word is discarded without a flag.
-  assign beat_sample = beat_pointer - POINTER_START;
-  assign beat_late = beat_live && reached(beat_sample, {beat_count, 2'd1});
-  assign beat_parked = beat_live ? !reached(beat_sample, {beat_count, 2'd1} - 9'd64) : (beat_count >= 7'd16);
-
+  // Look up in the beat stage whether a restart drops the beat or the sweep holds its word
+  // The beats captured on the restart edge and the two clk_half edges before it belong to the old
+  // numbering, and no pass issued before the restart can see them.
   always_comb begin
     beat_kill = 1'b0;
     beat_hold = 1'b0;
     for (int stream = 0; stream < 64; stream++) begin
-      beat_kill = beat_kill | ((b2_stream_q == 6'(stream)) && (restart_all_q[0] || restart_mask_q[0][stream]));
-      beat_hold = beat_hold | ((b2_stream_q == 6'(stream)) && sweep_streams[stream]);
+      beat_kill = beat_kill | ((delay_stream_q[4] == 6'(stream)) && restart_held_q[stream]);
+      beat_hold = beat_hold | ((delay_stream_q[4] == 6'(stream)) && sweep_streams[stream]);
     end
+    beat_kill = (|restart_all_q[5:1]) || ((|restart_strobe_q[5:1]) && beat_kill);
   end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       w1_beat_q <= 1'b0;
     end else begin
-      w1_beat_q <= b2_valid_q;
+      w1_beat_q <= delay_valid_q[4];
     end
   end
 
-  // Keep an even beat in the gather data, or form the word from an odd beat
+  // Form the word from the gathered beat and this one
+  // The gather data is written back from every beat, because after an odd beat it is unused.
   always_ff @(posedge core_clk) begin
     w1_pending_q <= beat_pending;
-    w1_stream_q <= b2_stream_q;
+    w1_stream_q <= delay_stream_q[4];
     w1_word_q <= beat_count;
-    w1_data_q <= {b2_data_q, beat_pending ? beat_gather : b2_data_q};
+    w1_data_q <= {delay_data_q[4], beat_gather};
+    w1_pointer_q <= beat_pointer;
+    w1_live_q <= beat_live;
     w1_kill_q <= beat_kill;
     w1_hold_q <= beat_hold;
-    w1_late_q <= beat_late;
-    w1_parked_q <= beat_parked;
   end
+
+  // Find whether the word is late or must park, from the reader's lead over the word's first sample
+  // A late word's first sample was already due, so its pass took zero and flagged the underrun
+  // and the word is discarded without a flag. A word parks until the read of the word 16 before.
+  assign w1_lead = w1_pointer_q - {w1_word_q, 2'd0};
+  assign w1_late = w1_live_q && reached(w1_lead, POINTER_START + 9'd1);
+  assign w1_parked = w1_live_q ? !reached(w1_lead, POINTER_START + 9'd1 - 9'd64) : (w1_word_q >= 7'd16);
 
   // Queue, drop or discard the word, with the write-back of the gather row in the same cycle
   // The pointer lookup of the beat stage misses the two passes after it. The one in the bank
   // stage may read this very word, which is then late, and either may release it.
-  assign w1_valid = w1_beat_q && w1_pending_q;
+  assign w1_valid = w1_beat_q && w1_pending_q && !w1_kill_q;
   assign w1_read_now = s3_read_q && (s3_stream_q == w1_stream_q) && (s3_word_q == w1_word_q);
   assign w1_released = (s2_read_q && (s2_stream_q == w1_stream_q) && (s2_release_word == w1_word_q)) || (s3_read_q && (s3_stream_q == w1_stream_q) && (s3_word_q + 7'd16 == w1_word_q));
-  assign w1_push = w1_valid && !w1_kill_q && !w1_late_q && !w1_read_now && !queue_full;
-  assign w1_drop = w1_valid && !w1_kill_q && !w1_late_q && !w1_read_now && queue_full;
+  assign w1_store = w1_valid && !w1_late && !w1_read_now;
+  assign w1_push = w1_store && !queue_full;
+  assign w1_drop = w1_store && queue_full;
 
   sdm_write_queue #(
     .DEPTH (QUEUE_DEPTH)
@@ -485,7 +536,7 @@ module sdm_align #(
     .push_stream    (w1_stream_q),
     .push_word      (w1_word_q[4:0]),
     .push_bank      (w1_word_q[1:0] + w1_stream_q[1:0]),
-    .push_parked    (w1_parked_q && !w1_released),
+    .push_parked    (w1_parked && !w1_released),
     .push_hold      (w1_hold_q),
     .push_data      (w1_data_q),
     .full           (queue_full),
@@ -497,9 +548,9 @@ module sdm_align #(
     .read           (s3_read_q),
     .read_stream    (s3_stream_q),
     .read_word      (s3_word_q[4:0]),
-    .flush_all      (restart_all_q[1]),
-    .sweep_start    (|restart_mask_q[1]),
-    .sweep_mask     (restart_mask_q[1]),
+    .flush_all      (restart_all_q[2]),
+    .sweep_start    (restart_strobe_q[2]),
+    .sweep_mask     (restart_held_q),
     .sweep_streams  (sweep_streams),
     .port_forward   (port_forward),
     .port_write     (port_write),
@@ -589,9 +640,21 @@ module sdm_align #(
   end
 
   // Keep the sticky error bits, a new error winning over a clear in the same cycle
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= w1_drop;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    drop_stream_q <= w1_stream_q;
+  end
+
   for (genvar stream = 0; stream < 64; stream++) begin : g_flag
-    assign underrun_set[stream] = s5_underrun && (s5_stream_q == stream);
-    assign overflow_set[stream] = w1_drop && (w1_stream_q == stream);
+    assign underrun_set[stream] = pass_underrun_q && (pass_stream_q == stream);
+    assign overflow_set[stream] = drop_q && (drop_stream_q == stream);
   end
 
   assign underrun_clear[31:0] = (cfg_flags && cfg_write && (cfg_addr[3:2] == 2'd0)) ? cfg_wdata : 32'd0;

@@ -1,7 +1,7 @@
 // Bank write queue
 
 module sdm_write_queue #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 97
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -33,41 +33,49 @@ module sdm_write_queue #(
   output logic [63:0] port_data
 );
 
-  logic [DEPTH-1:0] valid_q;
-  logic [DEPTH-1:0] parked_q;
-  logic [DEPTH-1:0] push_select;
-  logic [DEPTH-1:0] forward_hit;
-  logic [DEPTH-1:0] unpark_hit;
-  logic [DEPTH-1:0] sweep_hit;
-  logic [DEPTH-1:0] hold_q;
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] write_pick;
-  logic [DEPTH-1:0] port_select_q;
-  logic [DEPTH-1:0] release_entry;
+  // Sweep two entries per cycle, entry 2k + lane in step k
+  localparam int STEPS = (DEPTH + 1) / 2;
+
+  logic [DEPTH-1:0]       valid_q;
+  logic [DEPTH-1:0]       parked_q;
+  logic [DEPTH-1:0]       hold_q;
+  logic [DEPTH-1:0]       unpark_hit;
+  logic [DEPTH-1:0]       push_select;
+  logic [DEPTH-1:0]       forward_hit;
+  logic [DEPTH-1:0]       sweep_hit;
+  logic [DEPTH-1:0]       eligible;
+  logic [DEPTH-1:0]       write_pick;
+  logic [DEPTH-1:0]       free_below;
+  logic [DEPTH-1:0]       eligible_below;
+  logic [DEPTH-1:0]       write_select_q;
+  logic [DEPTH-1:0]       forward_select_q;
+  logic [DEPTH-1:0]       port_select;
+  logic [DEPTH-1:0]       release_entry;
   logic [DEPTH-1:0][7:0]  address_rows;
   logic [DEPTH-1:0][5:0]  stream_rows;
   logic [DEPTH-1:0][1:0]  bank_rows;
   logic [DEPTH-1:0][63:0] data_rows;
-  logic             forward_any;
-  logic             port_forward_q;
-  logic             port_write_q;
-  logic             port_live;
-  logic             write_done;
-  logic             sweep_active_q;
-  logic [4:0]       sweep_entry_q;
-  logic [63:0]      sweep_streams_q;
-  logic [5:0]       sweep_stream;
-  logic             sweep_match;
+  logic                   forward_any;
+  logic                   port_forward_q;
+  logic                   port_write_q;
+  logic                   port_live;
+  logic                   write_done;
+  logic [STEPS-1:0]       sweep_step_q;
+  logic [STEPS-1:0]       sweep_next;
+  logic [1:0][5:0]        sweep_stream;
+  logic [1:0][5:0]        sweep_stream_q;
+  logic [1:0]             sweep_live;
+  logic [1:0]             sweep_valid_q;
+  logic [63:0]            sweep_streams_q;
+  logic [1:0]             sweep_match;
 
-  // Pick the lowest free entry
+  // Pick the lowest free entry, with a prefix OR of log depth
   always_comb begin
-    push_select = '0;
-    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (!valid_q[entry]) begin
-        push_select = '0;
-        push_select[entry] = 1'b1;
-      end
+    free_below = ~valid_q;
+    for (int level = 0; level < $clog2(DEPTH); level++) begin
+      free_below = free_below | (free_below << (1 << level));
     end
+    push_select = ~valid_q & ~(free_below << 1);
   end
 
   assign full = &valid_q;
@@ -103,39 +111,42 @@ module sdm_write_queue #(
     assign data_rows[entry] = data_q;
 
     // Match the pass in the bank stage and the word that its read releases
+    // A parked word is never the one being read, because the read of the word 16 before it
+    // released it long ago, so leaving parked words out keeps a word 32 away from matching.
     assign forward_hit[entry] = read && valid_q[entry] && !parked_q[entry] && (stream_q == read_stream) && (word_q == read_word);
     assign unpark_hit[entry] = unpark && valid_q[entry] && parked_q[entry] && (stream_q == unpark_stream) && (word_q == unpark_word);
-    assign sweep_hit[entry] = sweep_match && (sweep_entry_q == 5'(entry));
 
-    // Skip the entry on the port and the bank of the next read
-    assign eligible[entry] = valid_q[entry] && !parked_q[entry] && !hold_q[entry] && !(port_write_q && port_select_q[entry]) && !(next_read && (bank_q == next_read_bank));
+    // Skip parked and held entries, the entry on the port and the bank of the next read
+    assign eligible[entry] = valid_q[entry] && !parked_q[entry] && !hold_q[entry] && !(port_write_q && write_select_q[entry]) && !(next_read && (bank_q == next_read_bank));
   end
 
   // Pick the lowest eligible entry to write
   always_comb begin
-    write_pick = '0;
-    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (eligible[entry]) begin
-        write_pick = '0;
-        write_pick[entry] = 1'b1;
-      end
+    eligible_below = eligible;
+    for (int level = 0; level < $clog2(DEPTH); level++) begin
+      eligible_below = eligible_below | (eligible_below << (1 << level));
     end
+    write_pick = eligible & ~(eligible_below << 1);
   end
 
-  // Give the port to a forward before a write
+  // Register the forward and the write picks apart, and give the port to a forward first
   assign forward_any = |forward_hit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      port_select_q <= '0;
+      write_select_q <= '0;
+      forward_select_q <= '0;
       port_forward_q <= 1'b0;
       port_write_q <= 1'b0;
     end else begin
-      port_select_q <= forward_any ? forward_hit : write_pick;
+      write_select_q <= write_pick;
+      forward_select_q <= forward_hit;
       port_forward_q <= forward_any;
-      port_write_q <= !forward_any && (|write_pick);
+      port_write_q <= |eligible;
     end
   end
+
+  assign port_select = port_forward_q ? forward_select_q : write_select_q;
 
   // Drive the port from the selected entry
   always_comb begin
@@ -143,60 +154,72 @@ module sdm_write_queue #(
     port_address = '0;
     port_bank = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      port_data = port_data | ({64{port_select_q[entry]}} & data_rows[entry]);
-      port_address = port_address | ({8{port_select_q[entry]}} & address_rows[entry]);
-      port_bank = port_bank | ({2{port_select_q[entry]}} & bank_rows[entry]);
+      port_data = port_data | ({64{port_select[entry]}} & data_rows[entry]);
+      port_address = port_address | ({8{port_select[entry]}} & address_rows[entry]);
+      port_bank = port_bank | ({2{port_select[entry]}} & bank_rows[entry]);
     end
   end
 
-  // Write unless a flush took the entry
+  // Write unless a forward took the port or a flush took the entry
   // The pick already left out the bank of the read that meets this write, so no check is needed here.
-  assign port_live = |(port_select_q & valid_q);
-  assign write_done = port_write_q && port_live;
+  assign port_live = |(write_select_q & valid_q);
+  assign write_done = port_write_q && !port_forward_q && port_live;
   assign port_write = write_done;
   assign port_forward = port_forward_q;
 
-  // Sweep the entries once after a restart of some streams, one entry per cycle
+  // Sweep the entries once after a restart of some streams, two entries per cycle
   // Words of the restarted streams pushed during the sweep are new and arrive held, so that no old
-  // word of the same ring entry can be written after them. The sweep ends long before the first
-  // read of a restarted stream, which comes ALIGN_MIN_DELAY passes after the restart.
-  always_comb begin
-    sweep_stream = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      sweep_stream = sweep_stream | ({6{sweep_entry_q == 5'(entry)}} & stream_rows[entry]);
-    end
-  end
-
-  always_comb begin
-    sweep_match = 1'b0;
-    for (int stream = 0; stream < 64; stream++) begin
-      sweep_match = sweep_match | ((sweep_stream == 6'(stream)) && sweep_streams_q[stream]);
-    end
-    sweep_match = sweep_match && sweep_active_q;
-  end
-
-  assign sweep_streams = sweep_streams_q;
+  // word of the same ring entry can be written after them. The sweep ends before the first read of
+  // a restarted stream, which comes ALIGN_MIN_DELAY passes after the restart.
+  assign sweep_next = sweep_start ? STEPS'(1) : {sweep_step_q[STEPS-2:0], 1'b0};
 
   always_ff @(posedge clk) begin
     if (reset || flush_all) begin
-      sweep_active_q <= 1'b0;
-      sweep_entry_q <= '0;
+      sweep_step_q <= '0;
       sweep_streams_q <= '0;
-    end else if (sweep_start) begin
-      sweep_active_q <= 1'b1;
-      sweep_entry_q <= '0;
-      sweep_streams_q <= sweep_mask;
-    end else if (sweep_active_q) begin
-      sweep_entry_q <= sweep_entry_q + 5'd1;
-      if (sweep_entry_q == 5'(DEPTH - 1)) begin
-        sweep_active_q <= 1'b0;
+    end else begin
+      sweep_step_q <= sweep_next;
+      if (sweep_start) begin
+        sweep_streams_q <= sweep_mask;
+      end else if (sweep_step_q[STEPS-1]) begin
         sweep_streams_q <= '0;
       end
     end
   end
 
+  // Capture the streams of the entries checked in the next cycle, then look them up in the mask
+  // An entry counts only if it stayed valid across both cycles, since a refilled entry is new.
+  always_comb begin
+    sweep_stream = '0;
+    sweep_live = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      sweep_stream[entry % 2] = sweep_stream[entry % 2] | ({6{sweep_next[entry / 2]}} & stream_rows[entry]);
+      sweep_live[entry % 2] = sweep_live[entry % 2] | (sweep_next[entry / 2] && valid_q[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_stream_q <= sweep_stream;
+    sweep_valid_q <= sweep_live;
+  end
+
+  always_comb begin
+    sweep_match = '0;
+    for (int stream = 0; stream < 64; stream++) begin
+      sweep_match[0] = sweep_match[0] | ((sweep_stream_q[0] == 6'(stream)) && sweep_streams_q[stream]);
+      sweep_match[1] = sweep_match[1] | ((sweep_stream_q[1] == 6'(stream)) && sweep_streams_q[stream]);
+    end
+    sweep_match = sweep_match & sweep_valid_q;
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_sweep
+    assign sweep_hit[entry] = sweep_match[entry % 2] && sweep_step_q[entry / 2];
+  end
+
+  assign sweep_streams = sweep_streams_q;
+
   // Free entries that were forwarded, written or swept, all of them on a restart of every stream
-  assign release_entry = forward_hit | ({DEPTH{write_done}} & port_select_q) | (sweep_hit & ~hold_q);
+  assign release_entry = forward_hit | ({DEPTH{write_done}} & write_select_q) | (sweep_hit & ~hold_q);
 
   always_ff @(posedge clk) begin
     if (reset || flush_all) begin
@@ -207,15 +230,15 @@ module sdm_write_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset || flush_all || !sweep_active_q) begin
+    parked_q <= ({DEPTH{push && push_parked}} & push_select) | (parked_q & ~push_select & ~unpark_hit);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush_all || !(|sweep_step_q)) begin
       hold_q <= '0;
     end else begin
       hold_q <= ({DEPTH{push && push_hold}} & push_select) | (hold_q & ~push_select);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    parked_q <= ({DEPTH{push}} & push_select & {DEPTH{push_parked}}) | (parked_q & ~push_select & ~unpark_hit);
   end
 
 endmodule
