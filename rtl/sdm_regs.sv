@@ -67,6 +67,15 @@ module sdm_regs (
   logic        core_down_sync;
   logic        irq_sync;
   logic        transfer;
+  logic        live_transfer;
+  logic        bus_reset_q;
+  logic        held_q;
+  logic [15:0] held_addr_q;
+  logic        held_write_q;
+  logic [2:0]  held_size_q;
+  logic [15:0] phase_addr;
+  logic        phase_write;
+  logic [2:0]  phase_size;
   logic        access_ok;
   logic        id_access;
   logic        core_access;
@@ -120,13 +129,45 @@ module sdm_regs (
     .q   (echo_sync)
   );
 
-  // Decode the address phase
-  assign transfer = ahb_hsel && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11)) && ahb_hready;
-  assign access_ok = (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
-  assign id_access = (ahb_haddr == 16'h0000);
-  assign core_access = ((ahb_haddr[15:8] == 8'h00) && (ahb_haddr[7:2] != 6'd0) && (ahb_haddr[7:2] <= 6'd19))
-                    || ((ahb_haddr[15:12] == 4'h0) && (ahb_haddr[11:8] >= 4'h1) && (ahb_haddr[11:8] <= 4'h4))
-                    || (ahb_haddr[15:12] == 4'h1);
+  // Hold an address phase taken while the synchronized bus reset is still asserted
+  // hresetn is released at the port two edges before bus_reset falls, and a transfer whose
+  // address phase is in the first hclk cycle after the port release must be performed. Its
+  // address phase is kept here, with HREADYOUT low, and the data phase starts on the first edge
+  // out of reset. A master drives IDLE while hresetn is low, so only an address phase on the edge
+  // where the reset is first seen can meet an asserted reset outside that window, and it is cut
+  // with its transfer. The flag clears on the first edge out of reset.
+  assign live_transfer = ahb_hsel && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11)) && ahb_hready;
+
+  always_ff @(posedge bus_clk) begin
+    bus_reset_q <= bus_reset;
+  end
+
+  always_ff @(posedge bus_clk) begin
+    if (bus_reset) begin
+      held_q <= bus_reset_q && (live_transfer || (held_q && !ahb_hready));
+    end else begin
+      held_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge bus_clk) begin
+    if (bus_reset && live_transfer) begin
+      held_addr_q <= ahb_haddr;
+      held_write_q <= ahb_hwrite;
+      held_size_q <= ahb_hsize;
+    end
+  end
+
+  // Decode the address phase, the held one first
+  assign transfer = held_q || live_transfer;
+  assign phase_addr = held_q ? held_addr_q : ahb_haddr;
+  assign phase_write = held_q ? held_write_q : ahb_hwrite;
+  assign phase_size = held_q ? held_size_q : ahb_hsize;
+  assign access_ok = (phase_size == 3'b010) && (phase_addr[1:0] == 2'b00);
+  assign id_access = (phase_addr == 16'h0000);
+  assign core_access = ((phase_addr[15:8] == 8'h00) && (phase_addr[7:2] != 6'd0) && (phase_addr[7:2] <= 6'd19))
+                    || ((phase_addr[15:12] == 4'h0) && (phase_addr[11:8] >= 4'h1) && (phase_addr[11:8] <= 4'h4))
+                    || (phase_addr[15:12] == 4'h1);
 
   // Run the AHB data phase, with HRDATA nonzero only in the last cycle of an OKAY read
   always_ff @(posedge bus_clk) begin
@@ -142,13 +183,13 @@ module sdm_regs (
       hrdata_q <= 32'd0;
       if (transfer) begin
         if (access_ok && id_access) begin
-          if (!ahb_hwrite) begin
+          if (!phase_write) begin
             hrdata_q <= ID_VALUE;
           end
         end else if (access_ok && core_access && !core_down_sync) begin
           hreadyout_q <= 1'b0;
-          bus_addr_q <= ahb_haddr[15:2];
-          bus_write_q <= ahb_hwrite;
+          bus_addr_q <= phase_addr[15:2];
+          bus_write_q <= phase_write;
           bus_state_q <= BUS_LOAD;
         end else begin
           hreadyout_q <= 1'b0;
@@ -209,7 +250,7 @@ module sdm_regs (
   end
 
   assign ahb_hrdata = hrdata_q;
-  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hreadyout = hreadyout_q && !held_q;
   assign ahb_hresp = hresp_q;
   assign irq = irq_q;
 
