@@ -11,6 +11,7 @@ all: check
 -include rtl/rtl.mk
 -include tb/tb.mk
 -include flow/flow.mk
+-include $(wildcard scripts/*.mk)
 -include ci.mk
 
 clean:

@@ -3,20 +3,27 @@
 SIGNOFF_CONFIG = signoff/agadez_sdm.toml
 PLACED_DB = $(BUILD)/flow/place.odb
 
-.PHONY: check check-bench check-mutants check-early check-floorplan
+.PHONY: check check-bench check-mutants check-four-state check-early check-floorplan
 
 # Run each step only after the one before it has passed
 check:
 	@$(MAKE) --no-print-directory check-bench
 	@$(MAKE) --no-print-directory check-mutants
+	@$(MAKE) --no-print-directory check-four-state
 	@$(MAKE) --no-print-directory place
 	@$(MAKE) --no-print-directory check-early
 	@$(MAKE) --no-print-directory check-floorplan
 	@echo "check: all steps passed"
 
 check-bench:
-	@echo "check: sign-off lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	@echo "check: sign-off lock, design, bench and coverage"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
+
+# The negative run must fail with unknown outputs, which shows the check can fail
+check-four-state:
+	@echo "check: four-state reset simulation"
+	@$(MAKE) --no-print-directory four-state
+	@$(MAKE) --no-print-directory four-state-negative
 
 # Mutants need a bench whose runs all pass, so they start with the first
 # landing whose bench passes; until then the step says so and stops nothing
