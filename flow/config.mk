@@ -36,10 +36,11 @@ export ABC_AREA = 1
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
 
 # floorplan
-# The first synthesis gave 16,151 um2 of cells and macros, so a 54 % core at
-# 1.6:1 is 218.70 by 136.62 um (4050 sites, 506 rows).
-export CORE_AREA ?= 2.16 2.16 220.86 138.78
-export DIE_AREA ?= 0 0 223.02 140.94
+# The synthesis with the 97-word write queue gives 18,043 um2 of cells and
+# macros, and the scan swap adds about 9 %, so a core that is 54 % full at
+# placement and 1.6:1 is 241.92 by 151.20 um (4480 sites, 560 rows).
+export CORE_AREA ?= 2.16 2.16 244.08 153.36
+export DIE_AREA ?= 0 0 246.24 155.52
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
@@ -62,3 +63,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call DRIVER_LIB,SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call DRIVER_LIB,FF)
 export HOLD_SLACK_MARGIN = 15
+
+# The tree's repair runs in its own hook, after the macros' clock pins are back
+# on the register tree and the SDC is read with the tree built.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL

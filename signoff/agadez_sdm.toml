@@ -85,26 +85,28 @@ reason = "answer is held from before the acknowledge rises until the request is 
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 10.76, 20.47], ["M9", 10.76, 70.47], ["M9", 10.76, 120.47],
-    ["M9", 32.36, 20.47], ["M9", 32.36, 70.47], ["M9", 32.36, 120.47],
-    ["M9", 53.96, 20.47], ["M9", 53.96, 70.47], ["M9", 53.96, 120.47],
-    ["M9", 75.56, 20.47], ["M9", 75.56, 70.47], ["M9", 75.56, 120.47],
-    ["M9", 97.16, 20.47], ["M9", 97.16, 70.47], ["M9", 97.16, 120.47],
-    ["M9", 118.76, 20.47], ["M9", 118.76, 70.47], ["M9", 118.76, 120.47],
-    ["M9", 140.36, 20.47], ["M9", 140.36, 70.47], ["M9", 140.36, 120.47],
-    ["M9", 161.96, 20.47], ["M9", 161.96, 70.47], ["M9", 161.96, 120.47],
-    ["M9", 183.56, 20.47], ["M9", 183.56, 70.47], ["M9", 183.56, 120.47],
-    ["M9", 205.16, 20.47], ["M9", 205.16, 70.47], ["M9", 205.16, 120.47],
+    ["M9", 10.76, 2.76], ["M9", 10.76, 52.76], ["M9", 10.76, 102.76], ["M9", 10.76, 152.76],
+    ["M9", 32.36, 2.76], ["M9", 32.36, 52.76], ["M9", 32.36, 102.76], ["M9", 32.36, 152.76],
+    ["M9", 53.96, 2.76], ["M9", 53.96, 52.76], ["M9", 53.96, 102.76], ["M9", 53.96, 152.76],
+    ["M9", 75.56, 2.76], ["M9", 75.56, 52.76], ["M9", 75.56, 102.76], ["M9", 75.56, 152.76],
+    ["M9", 97.16, 2.76], ["M9", 97.16, 52.76], ["M9", 97.16, 102.76], ["M9", 97.16, 152.76],
+    ["M9", 118.76, 2.76], ["M9", 118.76, 52.76], ["M9", 118.76, 102.76], ["M9", 118.76, 152.76],
+    ["M9", 140.36, 2.76], ["M9", 140.36, 52.76], ["M9", 140.36, 102.76], ["M9", 140.36, 152.76],
+    ["M9", 161.96, 2.76], ["M9", 161.96, 52.76], ["M9", 161.96, 102.76], ["M9", 161.96, 152.76],
+    ["M9", 183.56, 2.76], ["M9", 183.56, 52.76], ["M9", 183.56, 102.76], ["M9", 183.56, 152.76],
+    ["M9", 205.16, 2.76], ["M9", 205.16, 52.76], ["M9", 205.16, 102.76], ["M9", 205.16, 152.76],
+    ["M9", 226.76, 2.76], ["M9", 226.76, 52.76], ["M9", 226.76, 102.76], ["M9", 226.76, 152.76],
 ]
 sources.VSS = [
-    ["M9", 7.56, 20.47], ["M9", 7.56, 70.47], ["M9", 7.56, 120.47],
-    ["M9", 29.16, 20.47], ["M9", 29.16, 70.47], ["M9", 29.16, 120.47],
-    ["M9", 50.76, 20.47], ["M9", 50.76, 70.47], ["M9", 50.76, 120.47],
-    ["M9", 72.36, 20.47], ["M9", 72.36, 70.47], ["M9", 72.36, 120.47],
-    ["M9", 93.96, 20.47], ["M9", 93.96, 70.47], ["M9", 93.96, 120.47],
-    ["M9", 115.56, 20.47], ["M9", 115.56, 70.47], ["M9", 115.56, 120.47],
-    ["M9", 137.16, 20.47], ["M9", 137.16, 70.47], ["M9", 137.16, 120.47],
-    ["M9", 158.76, 20.47], ["M9", 158.76, 70.47], ["M9", 158.76, 120.47],
-    ["M9", 180.36, 20.47], ["M9", 180.36, 70.47], ["M9", 180.36, 120.47],
-    ["M9", 201.96, 20.47], ["M9", 201.96, 70.47], ["M9", 201.96, 120.47],
+    ["M9", 7.56, 2.76], ["M9", 7.56, 52.76], ["M9", 7.56, 102.76], ["M9", 7.56, 152.76],
+    ["M9", 29.16, 2.76], ["M9", 29.16, 52.76], ["M9", 29.16, 102.76], ["M9", 29.16, 152.76],
+    ["M9", 50.76, 2.76], ["M9", 50.76, 52.76], ["M9", 50.76, 102.76], ["M9", 50.76, 152.76],
+    ["M9", 72.36, 2.76], ["M9", 72.36, 52.76], ["M9", 72.36, 102.76], ["M9", 72.36, 152.76],
+    ["M9", 93.96, 2.76], ["M9", 93.96, 52.76], ["M9", 93.96, 102.76], ["M9", 93.96, 152.76],
+    ["M9", 115.56, 2.76], ["M9", 115.56, 52.76], ["M9", 115.56, 102.76], ["M9", 115.56, 152.76],
+    ["M9", 137.16, 2.76], ["M9", 137.16, 52.76], ["M9", 137.16, 102.76], ["M9", 137.16, 152.76],
+    ["M9", 158.76, 2.76], ["M9", 158.76, 52.76], ["M9", 158.76, 102.76], ["M9", 158.76, 152.76],
+    ["M9", 180.36, 2.76], ["M9", 180.36, 52.76], ["M9", 180.36, 102.76], ["M9", 180.36, 152.76],
+    ["M9", 201.96, 2.76], ["M9", 201.96, 52.76], ["M9", 201.96, 102.76], ["M9", 201.96, 152.76],
+    ["M9", 223.56, 2.76], ["M9", 223.56, 52.76], ["M9", 223.56, 102.76], ["M9", 223.56, 152.76],
 ]
