@@ -122,6 +122,29 @@ def tone_source(amplitude=4000, noise=300, seed=1, burst=None):
     return source
 
 
+def wide_value(*keys):
+    """Deterministic full-scale 16-bit value from integer keys."""
+    value = 0x9E3779B97F4A7C15
+    for key in keys:
+        value = ((value ^ (key & 0xFFFFFFFF)) * 0xBF58476D1CE4E5B9) & 0xFFFFFFFFFFFFFFFF
+        value ^= value >> 29
+    return to_signed(value & 0xFFFF, 16)
+
+
+def wide_row(stream, seed):
+    """Coefficients drawn over their full range, with a limit in the upper half."""
+    row = [wide_value(seed, stream, index, 1) * 4 + (wide_value(seed, stream, index, 2) & 3) for index in range(13)]
+    row.append(0x20000 | (wide_value(seed, stream, 13) & 0x1FFFF))
+
+    # Give odd streams no dither, and every fourth stream the largest gain. The states stop at the overload
+    # limit, so only a large dither can push q past the 4-bit range and reach the clamp.
+    if stream % 2:
+        row[12] = 0
+    elif stream % 4 == 0:
+        row[12] = 131071 if stream % 8 else -131072
+    return [value & 0x3FFFF for value in row]
+
+
 def table_of(entries):
     table = [None] * NUM_SLOTS
     for index, stream in entries.items():
@@ -716,8 +739,17 @@ def case_overload():
     plan_source = tone_source(3000, noise=0, seed=4, burst=(96, 30000, {30, 31, 33}))
     burst = {30: 96, 31: 48, 32: 1 << 30, 33: 12}
 
+    wide_from = {}
+    silent_from = {}
+
     def source(stream, epoch, index):
-        return plan_source(stream, epoch, index) if index < burst[stream] else 0
+        if stream in silent_from and epoch >= silent_from[stream]:
+            return 0
+        if stream in wide_from and epoch >= wide_from[stream]:
+            return wide_value(4, stream, epoch, index)
+        if stream not in burst or index >= burst[stream]:
+            return 0
+        return plan_source(stream, epoch, index)
 
     plan = Plan("overload", source)
     rows = {
@@ -759,8 +791,78 @@ def case_overload():
     read_status(plan)
     plan.wait_after(200)
     closing_checks(plan, [30, 31, 32, 33])
+    every_stream_overloads(plan, wide_from, silent_from)
     plan.end(plan.late + DRAIN)
     return plan
+
+
+def every_stream_overloads(plan, wide_from, silent_from):
+    """Run all 64 streams on full-range coefficients and input, then restart them in groups."""
+    everyone = (1 << NUM_STREAMS) - 1
+    table = [(37 * slot + 5) % NUM_STREAMS for slot in range(NUM_SLOTS)]
+    last = table[NUM_SLOTS - 1]
+
+    # load full-range rows into every inactive set
+    plan.note("full-range coefficients for 64 streams")
+    for stream in range(NUM_STREAMS):
+        plan.write_coefficients(stream, wide_row(stream, 4))
+    plan.write_mask("flip", everyone)
+    plan.write_mask("restart", everyone)
+    plan.write_shadow(table)
+
+    # swap in the full table and restart the old streams with it, leaving room for three requests
+    frame = plan.next_target(SWAP_CHECK) + 3
+    for stream in range(NUM_STREAMS):
+        wide_from[stream] = len(plan.block.epochs[stream])
+    plan.request("flip", frame)
+    plan.request("swap", frame)
+    plan.request("restart", frame)
+    plan.wait_frame(frame + 120)
+    plan.block.run_until(plan.late)
+    quiet = [s for s in range(NUM_STREAMS) if not any(t >= plan.frame_edge(frame) and x == s
+                                                       for t, x in plan.block.events["overload"])]
+    if quiet:
+        raise PlanError(f"overload: streams {quiet} never overload on full-range rows")
+
+    plan.note("every overload bit")
+    value, certain = plan.read_overload()
+    if value != everyone or certain != everyone:
+        raise PlanError(f"overload: the bits read as {value:016x} under {certain:016x}")
+    plan.write(OVERLOAD[0], 0xFFFFFFFF)
+    plan.write(OVERLOAD[1], 0xFFFFFFFF)
+    plan.block.clear_sticky("overload", everyone, plan.early, plan.late)
+    plan.wait_after(400)
+    plan.read_overload()
+
+    # restart all but the stream of slot 63, whose pass sits in stage 2 at the restart
+    plan.note(f"restart every stream but {last}")
+    plan.write_mask("restart", everyone & ~(1 << last))
+    frame = plan.next_target(CORE_ACCESS) + 1
+    plan.request("restart", frame)
+    plan.wait_frame(frame + 12)
+
+    # move that stream away from slot 63, then restart everything but the new one there
+    moved = list(table)
+    moved[31], moved[NUM_SLOTS - 1] = moved[NUM_SLOTS - 1], moved[31]
+    plan.note(f"stream {moved[NUM_SLOTS - 1]} to slot 63, restart every other stream")
+    plan.write_shadow(moved)
+    plan.write_mask("restart", everyone & ~(1 << moved[NUM_SLOTS - 1]))
+    frame = plan.next_target(SWAP_CHECK) + 1
+    plan.request("swap", frame)
+    plan.request("restart", frame + 8)
+    plan.wait_frame(frame + 20)
+
+    # restart all, the stream of slot 63 included, on silent input
+    # Odd streams then carry all-zero operands in every multiplier, so any error that a multiplier
+    # makes from zero grows in the unstable loops until it reaches the output.
+    plan.note("restart every stream on silent input")
+    plan.write_mask("restart", everyone)
+    frame = plan.next_target(CORE_ACCESS) + 1
+    for stream in range(NUM_STREAMS):
+        silent_from[stream] = len(plan.block.epochs[stream])
+    plan.request("restart", frame)
+    plan.wait_frame(frame + 64)
+    closing_checks(plan, range(NUM_STREAMS))
 
 
 def case_resets():
@@ -830,6 +932,15 @@ def case_resets():
             plan.read(IRQ_ENABLE, 0, mask=0)
             plan.write(IRQ_ENABLE, 0x100)
             plan.read(IRQ_ENABLE, 0x100)
+
+    # bus reset while the core checks a swap that it will refuse, so the core side sees the request withdrawn
+    plan.note("bus reset during a swap check")
+    bad = [None] * NUM_SLOTS
+    bad[0] = bad[1] = streams[0]
+    plan.write_shadow(bad)
+    plan.reset_during(SWAP, 100, 2, 6, BUS_RESET_MIN)
+    plan.read(SWAP, 0)
+    read_status(plan)
     plan.write(IRQ_ENABLE, 0)
     on = again(plan)
     plan.wait_frame(on + 24)
@@ -995,7 +1106,9 @@ def visibility_probe(plan, stream, distance):
 
 def case_ahb_errors():
     plan = Plan("ahb_errors", tone_source(1000, seed=10))
-    table = regular_table({0: (7, 2), 1: (9, 2)})
+    # Hold stream 0 beside stream 2, one address bit apart, so that a count read from the wrong row hides the underrun
+    held, probed = 0, 2
+    table = regular_table({0: (held, 2), 1: (probed, 2)})
     on = plan.bring_up(table)
     plan.wait_frame(on + 1)
 
@@ -1005,8 +1118,8 @@ def case_ahb_errors():
     plan.read(ID, ID_VALUE)
     plan.write(active_address(5), 0x47)
     plan.read(active_address(5), 0)
-    plan.write(slots_address(7), 9)
-    plan.read(slots_address(7), 2)
+    plan.write(slots_address(held), 9)
+    plan.read(slots_address(held), 2)
     plan.write(ACTIVE_SET[0], 0)
     plan.read_active_sets()
 
@@ -1022,10 +1135,10 @@ def case_ahb_errors():
     plan.read(IRQ_ENABLE, 0)
 
     plan.note("coefficient indexes")
-    plan.write(coefficient_address(7, 14), 1, error=True)
-    plan.write(coefficient_address(7, 15), 1, error=True)
-    plan.read(coefficient_address(7, 14), error=True)
-    plan.read(coefficient_address(7, 2), 0)
+    plan.write(coefficient_address(held, 14), 1, error=True)
+    plan.write(coefficient_address(held, 15), 1, error=True)
+    plan.read(coefficient_address(held, 14), error=True)
+    plan.read(coefficient_address(held, 2), 0)
 
     plan.note("read-write registers")
     plan.write(IRQ_ENABLE, 0xFFFFFFFF)
@@ -1045,17 +1158,17 @@ def case_ahb_errors():
     plan.write(IRQ_ENABLE, 0x100)
     plan.block.irq_enable = 0x100
     hold_from = plan.wait_frame(plan.frame_after(plan.late) + 1)
-    plan.hold_beats(7, plan.frame_edge(hold_from + 8))
+    plan.hold_beats(held, plan.frame_edge(hold_from + 8))
     plan.block.run_until(plan.frame_edge(hold_from + 8))
     plan.wait(min(edge for edge, _ in plan.block.events["underrun"]) + 200)
     plan.irq(1, timeout=40)
     plan.wait_frame(hold_from + 12)
     value, _ = plan.read_sticky("underrun")
-    if not value >> 7 & 1:
+    if not value >> held & 1:
         raise PlanError("ahb_errors: the held beats made no underrun")
     read_status(plan)
-    plan.write(UNDERRUN[0], 1 << 7)
-    plan.block.clear_sticky("underrun", 1 << 7, plan.early, plan.late)
+    plan.write(UNDERRUN[0], 1 << held)
+    plan.block.clear_sticky("underrun", 1 << held, plan.early, plan.late)
     plan.irq(0)
     plan.read_sticky("underrun")
     read_status(plan)
@@ -1063,17 +1176,21 @@ def case_ahb_errors():
     plan.note("beat visible 4 edges after capture, not 3")
     plan.write(UNDERRUN[0], 0xFFFFFFFF)
     plan.block.clear_sticky("underrun", 0xFFFFFFFF, plan.early, plan.late)
-    visibility_probe(plan, 7, 4)
-    visibility_probe(plan, 9, 3)
+    visibility_probe(plan, held, 4)
+    visibility_probe(plan, probed, 3)
     plan.wait_after(300)
     value, _ = plan.read_sticky("underrun")
-    if value & 0xFFFFFFFF != 1 << 9:
+    if value & 0xFFFFFFFF != 1 << probed:
         raise PlanError(f"ahb_errors: visibility probes give underrun bits {value:x}")
 
     plan.note("write-one-to-clear bits")
+    plan.write(UNDERRUN[1], 0xFFFFFFFF)
+    plan.block.clear_sticky("underrun", 0xFFFFFFFF << 32, plan.early, plan.late)
+    for address in OVERFLOW + OVERRUN:
+        plan.write(address, 0xFFFFFFFF)
     plan.write(IRQ_ENABLE, 0x38)
     plan.block.irq_enable = 0x38
-    plan.write_mask("restart", 1 << 7)
+    plan.write_mask("restart", 1 << held)
     plan.request("flip", plan.frame_now() + 100)
     plan.request("restart", plan.frame_now() + 120)
     plan.wait_after(10)
@@ -1091,7 +1208,7 @@ def case_ahb_errors():
     read_status(plan)
     plan.irq(0)
     plan.wait_after(64)
-    closing_checks(plan, [7])
+    closing_checks(plan, [held, probed])
     plan.end(plan.late + DRAIN)
     return plan
 
