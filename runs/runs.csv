@@ -15,3 +15,5 @@ repair-13,2026-12-23,03ecb66+,placement repair,0.3,0.0,30.4,0,,11627.8,73861
 place-14,2026-12-23,64cdc8f,global placement,-39.0,-236.5,25.6,,,11351.1,73148
 repair-15,2026-12-23,64cdc8f,placement repair,-0.5,-1.2,25.6,,,11664.0,74458
 place-16,2026-12-23,64cdc8f+,global placement (check failed),-69.5,-700.5,,,,14664.3,90090
+place-17,2026-12-23,fc176e4+,global placement,-44.5,-425.3,,,,14847.8,90149
+repair-17,2026-12-23,fc176e4+,placement repair,-0.6,-0.6,23.3,,,15282.2,91974
