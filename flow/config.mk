@@ -15,7 +15,7 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 # The SDC names RVT buffers as port drivers. Their Liberty is read for that
 # alone, and the cells are never used.
 DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
-export ADDITIONAL_LIBS += $(call DRIVER_LIB,SS)
+export ADDITIONAL_LIBS += $(call DRIVER_LIB,$(if $(filter BC,$(CORNER)),FF,SS))
 export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
@@ -56,9 +56,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and later
-# These stages repair at SS and FF together. The macros have a typical view
-# only, which both corners read. The flow's targets up to placement repair set
-# CORNERS empty and read the SS list alone.
+# The flow's targets set CORNERS empty and read one corner's list, SS unless
+# CORNER = BC. The macros have a typical view only, which both corners read.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call DRIVER_LIB,SS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(call DRIVER_LIB,FF)
@@ -70,3 +69,4 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_SNAPSHOTS = 1

@@ -30,7 +30,7 @@ place: $(FLOW_WORK)/place.odb
 detail-place: $(FLOW_WORK)/detail_place.odb
 place-repair: $(FLOW_WORK)/place_repair.odb
 
-$(FLOW_WORK)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/flow.mk flow/setup.tcl
+$(FLOW_WORK)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/setup.tcl
 	@echo "flow: synthesis with $(THREADS) threads"
 	@start=$$(date +%s); \
 	$(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth && \
@@ -73,3 +73,59 @@ $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.t
 	$(FLOW_CHECK) CHECK_STAGE=repair RUN_LOG_NAME_STEM=3_6_check && \
 	cp $(FLOW_RESULTS)/3_6_place_repair.odb $@ && \
 	echo "flow: placement repair took $$(( $$(date +%s) - start )) s"
+
+# Clock tree, routing and the final database
+# Each session loads one corner. With two loaded, a divided clock takes the slow corner's
+# latency up to its divider at the fast corner too, and hold repair then pads crossings that
+# have no miss. The tree and its setup and hold repair run at SS, and hold is then repaired
+# at FF in both modes and at SS in shift, each in a session of its own. The placement-repair
+# result stands in for the flow's own 3_place.odb.
+FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	FLOW_FUNC_SDC=$(abspath constraints/func.sdc) FLOW_SHIFT_SDC=$(abspath constraints/shift.sdc)
+# The FF and shift sessions repair to 5 ps. With the 15 ps of the SS repair, the FF session
+# found 15,703 functional endpoints to pad, most of them plain register-to-register paths.
+FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_SLACK_MARGIN=5
+
+.PHONY: clock-tree global-route detail-route final
+
+clock-tree: $(FLOW_WORK)/cts.odb
+global-route: $(FLOW_WORK)/grt.odb
+detail-route: $(FLOW_WORK)/route.odb
+final: $(FLOW_WORK)/final.odb
+
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_repair.tcl flow/hold.tcl
+	@echo "flow: clock tree"
+	@start=$$(date +%s); \
+	cp $(FLOW_WORK)/place_repair.odb $(FLOW_RESULTS)/3_place.odb && \
+	cp constraints/func.sdc $(FLOW_RESULTS)/3_place.sdc && \
+	$(FLOW_LATE) do-4_1_cts && \
+	$(FLOW_HOLD) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_cts HOLD_OUTPUT=4_2_hold_func_fast \
+	  RUN_LOG_NAME_STEM=4_2_hold_func_fast && \
+	$(FLOW_HOLD) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
+	  RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
+	$(FLOW_HOLD) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
+	  RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
+	cp $(FLOW_RESULTS)/4_4_hold_shift_slow.odb $(FLOW_RESULTS)/4_cts.odb && \
+	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
+	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb
+	@echo "flow: global route"
+	@start=$$(date +%s); \
+	$(FLOW_LATE) do-5_1_grt && \
+	cp $(FLOW_RESULTS)/5_1_grt.odb $@ && \
+	echo "flow: global route took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_WORK)/route.odb: $(FLOW_WORK)/grt.odb
+	@echo "flow: detailed route"
+	@start=$$(date +%s); \
+	$(FLOW_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	cp $(FLOW_RESULTS)/5_route.odb $@ && \
+	echo "flow: detailed route took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/route.odb
+	@echo "flow: final database and GDS"
+	@start=$$(date +%s); \
+	$(FLOW_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	cp $(FLOW_RESULTS)/6_final.odb $@ && \
+	echo "flow: final stage took $$(( $$(date +%s) - start )) s"
