@@ -45,3 +45,30 @@ check-floorplan: $(PLACED_DB)
 	@echo "check: floorplan and scan targets on $(PLACED_DB)"
 	FLOORPLAN_DB=$(PLACED_DB) FLOW_CONFIG=flow/config.mk SCAN_STITCHED=1 \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Full sign-off
+# Rebuild to GDS, then run every sign-off check and the project's own scripts on the
+# layout. Every step runs even when one before it fails, and the target fails at the end.
+FINAL_DB = $(BUILD)/flow/final.odb
+FINAL_NETLIST = $(BUILD)/flow/results/asap7/agadez_sdm/base/6_final.v
+FINAL_SPEF = $(BUILD)/signoff/full/parasitics
+
+.PHONY: signoff
+signoff: $(FINAL_DB)
+	@failed=""; \
+	echo "signoff: sign-off run on the final database"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	echo "signoff: scan shift on the final netlist"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
+	echo "signoff: four-state reset simulation"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	echo "signoff: clock targets at SS and FF"; \
+	$(MAKE) --no-print-directory clock-targets CLOCK_DB=$(FINAL_DB) \
+	  $(if $(wildcard $(FINAL_SPEF)/slow.spef),CLOCK_SPEF_SLOW=$(FINAL_SPEF)/slow.spef CLOCK_SPEF_FAST=$(FINAL_SPEF)/fast.spef) \
+	  || failed="$$failed clock-targets"; \
+	echo "signoff: SLVT share"; \
+	$(MAKE) --no-print-directory slvt-share CLOCK_DB=$(FINAL_DB) || failed="$$failed slvt-share"; \
+	echo "signoff: utilization and floorplan targets on the final database"; \
+	$(MAKE) --no-print-directory layout-floorplan CLOCK_DB=$(FINAL_DB) || failed="$$failed layout-floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: all steps passed"

@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after placement, so the synthesized netlist has neither"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from one clock tree to another; it drives only the next scan input, which no path uses while scan_en is low"
+
 # resets
 [[crossing]]
 scheme = "reset"
