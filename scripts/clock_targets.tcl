@@ -90,10 +90,15 @@ if { $parasitics ne "" } {
 }
 
 # Collect clock sinks by the one clock that reaches each
-# Macro clock pins count with the registers, because their paths are timed alike.
+# Macro clock pins count with the registers, because their paths are timed alike. The divider
+# flops are left out: they take their clock from an upper level of the core tree on purpose,
+# as taps of the divided trees rather than leaves.
 proc clock_sinks { } {
   set sinks [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
+    if { [string match u_clocks.u_divider.* [get_full_name [$pin instance]]] } {
+      continue
+    }
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if { [llength $clocks] == 0 } {
       continue
