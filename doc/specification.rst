@@ -492,9 +492,9 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=restart_trim``
      - streams removed and restored by swaps, RESTART requests, trims changed in traffic, an old beat captured on the edge that restarts its stream
    * - ``test=overload``
-     - loop overload and its sticky bit
+     - loop overload on every stream with full-range coefficients, every sticky bit read and cleared, then RESTART rounds that leave out one slot at a time
    * - ``test=resets``
-     - each reset alone in mid-traffic and at its minimum length, an access in the first cycle after each reset
+     - each reset alone in mid-traffic and at its minimum length, an access in the first cycle after each reset, a bus reset during a swap check
    * - ``test=sync_traffic``
      - sync in mid-traffic with requests armed
    * - ``test=egress_burst``
@@ -502,4 +502,4 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=latency``
      - 20 resets with sync at random offsets, prints ``FIGURE latency_spread_cycles`` and checks the latency against the egress timing
    * - ``test=ahb_errors``
-     - refused requests, bad sizes and addresses, accesses while the core is in reset
+     - refused requests, bad sizes and addresses, accesses while the core is in reset, writes to the flag-clear registers

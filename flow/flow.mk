@@ -86,11 +86,12 @@ FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 # found 15,703 functional endpoints to pad, most of them plain register-to-register paths.
 FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_SLACK_MARGIN=5
 
-.PHONY: clock-tree global-route detail-route final
+.PHONY: clock-tree global-route detail-route eco final
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
 detail-route: $(FLOW_WORK)/route.odb
+eco: $(FLOW_WORK)/eco.odb
 final: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_repair.tcl flow/hold.tcl
@@ -123,9 +124,27 @@ $(FLOW_WORK)/route.odb: $(FLOW_WORK)/grt.odb
 	cp $(FLOW_RESULTS)/5_route.odb $@ && \
 	echo "flow: detailed route took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/route.odb
+# Final stage: fill, the final database and its report, GDS and the layout picture
+FLOW_FINAL = $(FLOW_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(FLOW_WORK)/final.png
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
 	@echo "flow: final database and GDS"
 	@start=$$(date +%s); \
-	$(FLOW_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	$(FLOW_FINAL) && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
 	echo "flow: final stage took $$(( $$(date +%s) - start )) s"
+
+# Hold ECO on the routed database, for the misses that sign-off finds in the final one
+# It repairs hold at FF in func on extracted wires, places the new cells with every other
+# cell locked, routes only the nets they touch, and then runs the final stage again.
+$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/final.odb flow/eco.tcl
+	@echo "flow: hold ECO on the routed database"
+	@start=$$(date +%s); \
+	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNER=BC ECO_MODE=func ECO_HOLD_MARGIN=5 \
+	  ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func && \
+	cp $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_route.odb && \
+	$(FLOW_FINAL) && \
+	cp $(FLOW_RESULTS)/6_final.odb $@ && \
+	echo "flow: hold ECO and final stage took $$(( $$(date +%s) - start )) s"

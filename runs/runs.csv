@@ -17,3 +17,5 @@ repair-15,2026-12-23,64cdc8f,placement repair,-0.5,-1.2,25.6,,,11664.0,74458
 place-16,2026-12-23,64cdc8f+,global placement (check failed),-69.5,-700.5,,,,14664.3,90090
 place-17,2026-12-23,fc176e4+,global placement,-44.5,-425.3,,,,14847.8,90149
 repair-17,2026-12-23,fc176e4+,placement repair,-0.6,-0.6,23.3,,,15282.2,91974
+cts-19,2026-12-23,c14f963,clock tree and hold repair,0.5,,2.4,,,,
+grt-19,2026-12-23,c14f963,global route,-1.6,-5.0,-14.8,0,,17198.5,109941
