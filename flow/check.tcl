@@ -29,6 +29,7 @@ read_sdc $::env(SDC_FILE)
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_plain ::sta::sta_warn
 source $::env(LAYER_PARASITICS_FILE)
+source [file dirname [info script]]/report.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -209,24 +210,7 @@ close $stream
 # Report timing per clock at placement. The repair stage writes its own.
 if { $stage eq "place" } {
   estimate_parasitics -placement
-  set stream [open $reports/place_timing.txt w]
-  puts $stream [format "%-12s %10s %12s %10s" clock wns_ps tns_ps failing]
-  foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    set paths [find_timing_paths -path_group $name -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0.0]
-    set tns 0.0
-    set wns 0.0
-    foreach path $paths {
-      set slack [get_property $path slack]
-      set tns [expr {$tns + $slack}]
-      set wns [expr {min($wns, $slack)}]
-    }
-    set line [format "%-12s %10.1f %12.1f %10d" $name $wns $tns [llength $paths]]
-    puts $stream $line
-    puts "check: $line"
-  }
-  close $stream
+  report_clock_slack $reports/place_timing.txt check
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
     -fields {slew cap fanout} > $reports/place_paths.txt
   report_checks -path_delay min -group_path_count 3 >> $reports/place_paths.txt

@@ -39,7 +39,7 @@ $(FLOW_WORK)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/setup.tcl
 
 # The scan swap replaces registers that the SDC's exceptions name, and the
 # flow's rewritten copy then loses them, so the project's SDC is put back.
-$(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/check.tcl
+$(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/check.tcl flow/report.tcl
 	@echo "flow: floorplan"
 	@start=$$(date +%s); \
 	$(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-2_1_floorplan && \
@@ -65,7 +65,7 @@ $(FLOW_WORK)/detail_place.odb: $(FLOW_WORK)/place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $@ && \
 	echo "flow: detailed placement took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.tcl flow/check.tcl
+$(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.tcl flow/check.tcl flow/report.tcl
 	@echo "flow: placement repair"
 	@start=$$(date +%s); \
 	$(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl \

@@ -8,30 +8,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set reports $::env(REPORTS_DIR)
 
-# Write setup WNS, TNS and failing endpoints per clock, and the worst hold slack
-proc report_clock_slack { file } {
-  set stream [open $file w]
-  puts $stream [format "%-12s %10s %12s %10s" clock wns_ps tns_ps failing]
-  foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    set paths [find_timing_paths -path_group $name -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max 0.0]
-    set tns 0.0
-    set wns 0.0
-    foreach path $paths {
-      set slack [get_property $path slack]
-      set tns [expr {$tns + $slack}]
-      set wns [expr {min($wns, $slack)}]
-    }
-    set line [format "%-12s %10.1f %12.1f %10d" $name $wns $tns [llength $paths]]
-    puts $stream $line
-    puts "place_repair: $line"
-  }
-  set line [format "%-12s %10.1f" hold [worst_slack -min]]
-  puts $stream $line
-  puts "place_repair: $line"
-  close $stream
-}
+source [file dirname [info script]]/report.tcl
 
 # Count cells by threshold voltage, leaving out taps and macros
 proc report_cell_mix { } {
@@ -69,7 +46,7 @@ estimate_parasitics -placement
 puts "place_repair: before repair, ideal clocks"
 report_cell_mix
 report_electrical before
-report_clock_slack $reports/place_repair_before.txt
+report_clock_slack $reports/place_repair_before.txt place_repair 1
 
 # Repair slew, capacitance and fanout with scan_en and scan_mode free. The
 # functional SDC holds both constant, and repair_design leaves constant nets
@@ -98,7 +75,7 @@ estimate_parasitics -placement
 puts "place_repair: after repair, ideal clocks"
 report_cell_mix
 report_electrical after
-report_clock_slack $reports/place_repair_after.txt
+report_clock_slack $reports/place_repair_after.txt place_repair 1
 set paths_file $reports/place_repair_paths.txt
 file delete $paths_file
 foreach clock [get_clocks *] {
