@@ -11,13 +11,14 @@ view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.load_layer_props(layer_properties)
 
-# Keep the metals, which show the trunks and the grid, and hide the device layers
-shown = ("M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
+# Keep the metals' drawing layers, which show the trunks and the grid
+# The kit names each entry "NUMBER / DATATYPE LAYER PURPOSE".
+shown = globals().get("layers", "M2 M3 M4 M5 M6 M7 M8 M9").split()
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current().dup()
-    name = properties.name or ""
-    properties.visible = name.startswith(shown) and "pin" not in name.lower() and "text" not in name.lower()
+    words = (properties.name or "").split()
+    properties.visible = len(words) >= 5 and words[3] in shown and words[4] == "drawing"
     view.set_layer_properties(node, properties)
     node.next()
 
