@@ -14,9 +14,10 @@ access took about 15 minutes. The first pass took 51 minutes, peaked at
     Short                0      1   4757    242   1696     71   1369     55    257
     eolKeepOut           0      0  12033      0   2349      0   2562      0    252
 
-The second pass took about 80 minutes and left 10,367. The third was half
-done after 32 minutes, with 9,493, when the run was stopped, so it gave no
-routed database. Detailed routing of this size needs about three hours at 8
+The second pass took about 80 minutes and left 10,367, and the third took
+about 65 minutes and left 8,653. The run was stopped in the fourth pass, so
+it gave no routed database. Convergence after the second pass is slow, which
+points at crowding rather than at a few hard spots. Detailed routing of this size needs about three hours at 8
 threads, and the 13,312 hold buffers that the clock skew cost (the cells
 grew from 91,974 to 109,941) are most of what crowds M2. The next routing
 run should follow a tree with less skew, so that fewer hold buffers are

@@ -20,4 +20,4 @@ repair-17,2026-12-23,fc176e4+,placement repair,-0.6,-0.6,23.3,,,15282.2,91974
 cts-19,2026-12-23,c14f963,clock tree and hold repair,0.5,,2.4,,,,
 grt-19,2026-12-23,c14f963,global route,-1.6,-5.0,-14.8,0,,17198.5,109941
 cts-20,2026-12-23,c861135,clock tree trials without repair (4 settings),,,,,,,
-route-19,2026-12-23,c14f963,detailed route (stopped in the third pass),,,,0,10367,,
+route-19,2026-12-23,c14f963,detailed route (stopped in the fourth pass),,,,0,8653,,

@@ -39,7 +39,7 @@ Closed:
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- Detailed routing, GDS and the whole sign-off run (`make signoff`). The router's first pass on grt-19 left 49,997 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3, and took 51 minutes and 37 GB at 8 threads. The second pass left 10,367 after about 80 minutes, and the run (route-19) was stopped in the third.
+- Detailed routing, GDS and the whole sign-off run (`make signoff`). The router's first pass on grt-19 left 49,997 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3, and took 51 minutes and 37 GB at 8 threads. The second pass left 10,367 after about 80 minutes and the third 8,653 after about 65, and the run (route-19) was stopped in the fourth.
 - The clock targets at SS: clk_core insertion 516 ps against 350 ps and skew 106 ps against 80 ps, and the divided insertion 443 and 465 ps against 420 ps. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own. The skew cost 13,312 hold buffers, which raised utilization from 54 % to 60.5 % and crowd M2.
 - Alignment bank 0's clock pin hangs on a leaf 54.5 um away and comes late, which leaves hold misses of up to 14.8 ps on its inputs at FF. The hold ECO stage (`make eco`, flow/eco.tcl) is written for such misses and has not been run yet.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000. The section sums are mapped into ripple chains although the RTL builds them as prefix adders, because ABC maps the flat design at once.
