@@ -10,7 +10,7 @@ This is the first full pass, stopped at detailed routing. The RTL, specification
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, func and shift, SS and FF, with OCV | met | global route, extracted estimate, SS func: WNS -1.6 ps, TNS -5.0 ps; FF func +291.9 ps; shift +4,261.8 ps (SS). Not a sign-off figure | grt-19 |
+| setup, func and shift, SS and FF, with OCV | met | global-route wire estimate, SS func: WNS -1.6 ps, TNS -5.0 ps; FF func +291.9 ps; shift +4,261.8 ps (SS). Not a sign-off figure | grt-19 |
 | hold | met in both modes at SS and FF | global route: SS func +15.1 ps, FF func -14.8 ps, SS shift -7.5 ps, FF shift -14.2 ps, all misses on alignment bank 0's inputs. Not a sign-off figure | grt-19 |
 | skew within each domain | 80 ps | clk_core 105.8 ps SS, 92.1 ps FF; clk_half 26.1 ps, clk_quarter 16.4 ps (placement wires) | cts-19 |
 | skew at the crossing registers | 80 ps | core to half 58.8 ps, core to quarter 32.1 ps at SS | cts-19 |
@@ -35,7 +35,7 @@ Closed:
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The alignment implements the specification's minimum delay of 8 samples and its 97-word write queue. All ten bench runs pass, and so do coverage and mutants in sign-off.
 - Constraints for func and shift, the sign-off configuration, and the flow through global routing: a designed floorplan (core 241.92 by 151.20 um), power grid up to M9 with feed points every 50 um, eight location-ordered scan chains with lockup latches, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, and hold repair in one corner and mode per session.
 - The project's own scripts: scan shift through every chain of a layout netlist (passes on the global-routed database, 8 chains and 21,924 flops), the four-state reset simulation in Icarus (DR-04, with a run that must fail), the clock-target and SLVT scripts, and the floorplan and scan check.
-- CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. It took 833 s on a clean clone at 4 threads.
+- CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. It took 848 s on a clean clone of 0ba9871 at 4 threads.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
@@ -43,7 +43,7 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 - The clock targets at SS: clk_core insertion 516 ps against 350 ps and skew 106 ps against 80 ps, and the divided insertion 443 and 465 ps against 420 ps. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own. The skew cost 13,312 hold buffers, which raised utilization from 54 % to 60.5 % and crowd M2.
 - Alignment bank 0's clock pin hangs on a leaf 54.5 um away and comes late, which leaves hold misses of up to 14.8 ps on its inputs at FF. The hold ECO stage (`make eco`, flow/eco.tcl) is written for such misses and has not been run yet.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000. The section sums are mapped into ripple chains although the RTL builds them as prefix adders, because ABC maps the flat design at once.
-- Two mutants survive the bench (a pointer-row clock gate's inverted clock, and a stuck read-enable condition in the alignment). Both look equivalent in effect but are not proved so.
+- Two mutants survive the bench (a pointer-row clock gate's inverted clock, and a bank-read condition stuck at 1 in the alignment). Both look equivalent in effect but are not proved so.
 
 ## RTL freeze
 
