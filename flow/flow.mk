@@ -85,6 +85,10 @@ FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 # The FF and shift sessions repair to 5 ps. With the 15 ps of the SS repair, the FF session
 # found 15,703 functional endpoints to pad, most of them plain register-to-register paths.
 FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_SLACK_MARGIN=5
+# The chains are ordered again on the built tree, at FF, ahead of the hold repair.
+FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORNER=BC \
+	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
+	RUN_LOG_NAME_STEM=4_1_scan_order
 
 .PHONY: clock-tree global-route detail-route eco final
 
@@ -94,13 +98,15 @@ detail-route: $(FLOW_WORK)/route.odb
 eco: $(FLOW_WORK)/eco.odb
 final: $(FLOW_WORK)/final.odb
 
-$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_repair.tcl flow/hold.tcl
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_repair.tcl flow/hold.tcl \
+  flow/scan_order.tcl flow/scan_order.py
 	@echo "flow: clock tree"
 	@start=$$(date +%s); \
 	cp $(FLOW_WORK)/place_repair.odb $(FLOW_RESULTS)/3_place.odb && \
 	cp constraints/func.sdc $(FLOW_RESULTS)/3_place.sdc && \
 	$(FLOW_LATE) do-4_1_cts && \
-	$(FLOW_HOLD) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_cts HOLD_OUTPUT=4_2_hold_func_fast \
+	$(FLOW_SCAN_ORDER) && \
+	$(FLOW_HOLD) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_scan_order HOLD_OUTPUT=4_2_hold_func_fast \
 	  RUN_LOG_NAME_STEM=4_2_hold_func_fast && \
 	$(FLOW_HOLD) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
 	  RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
@@ -110,10 +116,10 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_re
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
 	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb
+$(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl
 	@echo "flow: global route"
 	@start=$$(date +%s); \
-	$(FLOW_LATE) do-5_1_grt && \
+	$(FLOW_LATE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl do-5_1_grt && \
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@ && \
 	echo "flow: global route took $$(( $$(date +%s) - start )) s"
 
