@@ -70,6 +70,8 @@ module sdm_regs (
   logic        live_transfer;
   logic        bus_reset_q;
   logic        held_q;
+  logic        held_late_q;
+  logic        held;
   logic [15:0] held_addr_q;
   logic        held_write_q;
   logic [2:0]  held_size_q;
@@ -135,7 +137,10 @@ module sdm_regs (
   // address phase is kept here, with HREADYOUT low, and the data phase starts on the first edge
   // out of reset. A master drives IDLE while hresetn is low, so only an address phase on the edge
   // where the reset is first seen can meet an asserted reset outside that window, and it is cut
-  // with its transfer. The flag clears on the first edge out of reset.
+  // with its transfer. The phase is held for at most two edges, held_q after the first and
+  // held_late_q after the second, because bus_reset falls at most two edges after the port
+  // release. Neither flag feeds itself, so both are clear two edges into any reset, whatever
+  // their state at power-up.
   assign live_transfer = ahb_hsel && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11)) && ahb_hready;
 
   always_ff @(posedge bus_clk) begin
@@ -143,12 +148,11 @@ module sdm_regs (
   end
 
   always_ff @(posedge bus_clk) begin
-    if (bus_reset) begin
-      held_q <= bus_reset_q && (live_transfer || (held_q && !ahb_hready));
-    end else begin
-      held_q <= 1'b0;
-    end
+    held_q <= bus_reset && bus_reset_q && live_transfer;
+    held_late_q <= bus_reset && held_q;
   end
+
+  assign held = held_q || held_late_q;
 
   always_ff @(posedge bus_clk) begin
     if (bus_reset && live_transfer) begin
@@ -159,10 +163,10 @@ module sdm_regs (
   end
 
   // Decode the address phase, the held one first
-  assign transfer = held_q || live_transfer;
-  assign phase_addr = held_q ? held_addr_q : ahb_haddr;
-  assign phase_write = held_q ? held_write_q : ahb_hwrite;
-  assign phase_size = held_q ? held_size_q : ahb_hsize;
+  assign transfer = held || live_transfer;
+  assign phase_addr = held ? held_addr_q : ahb_haddr;
+  assign phase_write = held ? held_write_q : ahb_hwrite;
+  assign phase_size = held ? held_size_q : ahb_hsize;
   assign access_ok = (phase_size == 3'b010) && (phase_addr[1:0] == 2'b00);
   assign id_access = (phase_addr == 16'h0000);
   assign core_access = ((phase_addr[15:8] == 8'h00) && (phase_addr[7:2] != 6'd0) && (phase_addr[7:2] <= 6'd19))
@@ -250,7 +254,7 @@ module sdm_regs (
   end
 
   assign ahb_hrdata = hrdata_q;
-  assign ahb_hreadyout = hreadyout_q && !held_q;
+  assign ahb_hreadyout = hreadyout_q && !held;
   assign ahb_hresp = hresp_q;
   assign irq = irq_q;
 

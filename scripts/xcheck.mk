@@ -9,8 +9,9 @@ XCHECK_SOURCES := tb/reset_xcheck_tb.sv $(wildcard macros/*.sv) tb/kit_cells.sv 
 # top uses it. The same flag drops the write-after-read assertion in the loop.
 XCHECK_FLAGS := -g2012 -gno-assertions -s reset_xcheck_tb
 
-# Assert both resets together, then rst_n alone released well after hresetn
-XCHECK_ORDERS := together core_last
+# Assert both resets together, then rst_n alone released well after hresetn, then both together
+# with HREADY following the slave in reset as well
+XCHECK_ORDERS := together core_last ready_in_reset
 
 .PHONY: four-state four-state-negative
 

@@ -65,6 +65,12 @@ module reset_xcheck_tb;
     end else if (order == "core_last") begin
       bus_offset = 3.1;
       core_reset_delay = 130.0;
+    end else if (order == "ready_in_reset") begin
+      // As "together", but HREADY follows the slave from power-up, as on a bus whose only
+      // slave is this one, so that no state of the slave can hold itself through a reset.
+      bus_offset = 0.77;
+      core_reset_delay = 0.0;
+      hready_from_slave = 1'b1;
     end else begin
       $fatal(1, "unknown reset order %s", order);
     end
@@ -82,7 +88,8 @@ module reset_xcheck_tb;
     core_edge <= core_edge + 1;
   end
 
-  // The bus has a single slave, so it is ready when the slave is, except in reset
+  // The bus has a single slave, so it is ready when the slave is, except in reset unless the
+  // order says so
   assign ahb_hready = hready_from_slave ? ahb_hreadyout : 1'b1;
 
   agadez_sdm dut (
