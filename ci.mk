@@ -57,7 +57,7 @@ FINAL_SPEF = $(BUILD)/signoff/full/parasitics
 signoff: $(FINAL_DB)
 	@failed=""; \
 	echo "signoff: sign-off run on the final database"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(BUILD)/signoff/full || failed="$$failed signoff"; \
 	echo "signoff: scan shift on the final netlist"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
 	echo "signoff: four-state reset simulation"; \

@@ -81,8 +81,10 @@ set_output_delay {*}$bus_clock -max 2500 $bus_outputs
 set_output_delay {*}$bus_clock -min 0 $bus_outputs
 
 # resets
-# Bound rst_n and hresetn to one core cycle, because they are asynchronous and reach only the
-# asynchronous pins of their reset synchronizers, which release on their own clock.
+# Bound rst_n and hresetn to one core cycle, because they are asynchronous and reach the
+# asynchronous pins of their reset synchronizers, which release on their own clock. hresetn also
+# reaches the data pin of the bus side's held-phase flag, through an AND with a flag that is 0
+# except on the two hclk edges after a release, so its assertion cannot change that pin.
 set_max_delay 941.176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 
 # Drop the hold check of both resets, since neither has a clock outside the block.

@@ -263,6 +263,7 @@ module agadez_sdm (
   sdm_regs u_regs (
     .bus_clk          (bus_clk),
     .bus_reset        (bus_reset),
+    .hresetn          (hresetn),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),

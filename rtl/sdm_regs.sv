@@ -3,6 +3,7 @@
 module sdm_regs (
   input  logic        bus_clk,
   input  logic        bus_reset,
+  input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -138,9 +139,12 @@ module sdm_regs (
   // out of reset. A master drives IDLE while hresetn is low, so only an address phase on the edge
   // where the reset is first seen can meet an asserted reset outside that window, and it is cut
   // with its transfer. The phase is held for at most two edges, held_q after the first and
-  // held_late_q after the second, because bus_reset falls at most two edges after the port
-  // release. Neither flag feeds itself, so both are clear two edges into any reset, whatever
-  // their state at power-up.
+  // held_late_q after the second, because bus_reset falls two edges after the port release.
+  // Neither flag feeds itself. held_q is clear one edge into any reset, whatever its state at
+  // power-up, because the master drives IDLE. held_late_q also takes the port's hresetn, which
+  // the bus releases on an hclk edge, so that it too is clear one edge into a reset: bus_reset
+  // alone cannot tell the two edges after a release from any other two edges of a reset. The
+  // port reaches it only through an AND with held_q, which is 0 but on those two edges.
   assign live_transfer = ahb_hsel && ((ahb_htrans == 2'b10) || (ahb_htrans == 2'b11)) && ahb_hready;
 
   always_ff @(posedge bus_clk) begin
@@ -149,7 +153,7 @@ module sdm_regs (
 
   always_ff @(posedge bus_clk) begin
     held_q <= bus_reset && bus_reset_q && live_transfer;
-    held_late_q <= bus_reset && held_q;
+    held_late_q <= bus_reset && held_q && hresetn;
   end
 
   assign held = held_q || held_late_q;

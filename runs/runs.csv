@@ -21,3 +21,5 @@ cts-19,2026-12-23,c14f963,clock tree and hold repair,0.5,,2.4,,,,
 grt-19,2026-12-23,c14f963,global route,-1.6,-5.0,-14.8,0,,17198.5,109941
 cts-20,2026-12-23,c861135,clock tree trials without repair (4 settings),,,,,,,
 route-19,2026-12-23,c14f963,detailed route (stopped in the fourth pass),,,,0,8653,,
+cts-21,2026-12-23,f6d0e66,clock tree with scan order (RTL 5b4335d),,,,,,,
+grt-21,2026-12-23,f6d0e66,global route (RTL 5b4335d; not routed further),0.1,,15.0,0,,,102234

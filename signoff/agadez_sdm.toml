@@ -3,10 +3,14 @@
 include = "signoff/agadez_sdm.limits.toml"
 design = "design.json"
 
+# The build folder, which -D build=DIR points elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/flow/results/asap7/agadez_sdm/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/agadez_sdm/base/6_final.odb"
-gds = "build/flow/results/asap7/agadez_sdm/base/6_final.gds"
+synth = "$build/flow/results/asap7/agadez_sdm/base/1_2_yosys.v"
+odb = "$build/flow/results/asap7/agadez_sdm/base/6_final.odb"
+gds = "$build/flow/results/asap7/agadez_sdm/base/6_final.gds"
 
 # modes
 [[mode]]
@@ -48,6 +52,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin with one synchronizer for each of clk_core, clk_half and clk_quarter, which asserts at once and releases on the second edge"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.held_late_q*"]
+modes = ["func"]
+reason = "the held-phase flag takes the port's hresetn so that it is clear one edge into a reset; the port reaches its data pin through an AND with held_q, which is 0 except on the two hclk edges after a release, while the bus holds hresetn high, so an assertion cannot change that pin"
 
 [[crossing]]
 scheme = "reset"
