@@ -6,3 +6,10 @@
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# Leave the divider outputs to the tree
+# Each divider's output inverter drives its divided root mux, which is dont_touch, and the
+# divider's own next-state logic. Where placement puts the divider far from its mux, the repair
+# after global routing tries to buffer the net in front of the mux and stops (RSZ-3006). The
+# nets are left as the tree stage timed them.
+set_dont_touch [get_nets {u_clocks.half_q u_clocks.quarter_q}]

@@ -23,3 +23,7 @@ cts-20,2026-12-23,c861135,clock tree trials without repair (4 settings),,,,,,,
 route-19,2026-12-23,c14f963,detailed route (stopped in the fourth pass),,,,0,8653,,
 cts-21,2026-12-23,f6d0e66,clock tree with scan order (RTL 5b4335d),,,,,,,
 grt-21,2026-12-23,f6d0e66,global route (RTL 5b4335d; not routed further),0.1,,15.0,0,,,102234
+place-22,2026-12-23,cce4547,global placement,-96.8,-14712.9,,,,14839.9,90082
+repair-22,2026-12-23,cce4547,placement repair,0.0,0.0,23.2,,,,
+cts-22,2026-12-23,cce4547,clock tree and hold repair with scan order,,,,,,,
+grt-22a,2026-12-23,cce4547,global route (stopped in repair: RSZ-3006 on the divide-by-2 output),,,,,,,

@@ -1,0 +1,26 @@
+cts-22 and grt-22: the flow on the RTL of cce4547
+==================================================
+
+The reset fault that sign-off's gate-level simulation found (HREADYOUT held
+low through a reset after some power-up states) changed sdm_regs, so the flow
+ran again from synthesis at commit cce4547, at 4 threads to placement repair
+and 8 after.
+
+* Synthesis: 91,247 cells (sign-off size check: 85,123 logic cells, 21,940
+  registers). Global placement: 90,082 cells, 54.0 % of the core (west 57.5,
+  loop 55.7, east 36.4 %). clk_core at SS with ideal clocks: WNS -96.8 ps,
+  TNS -14,712.9 ps over 381 endpoints, much worse than place-17's -44.5 ps for
+  an RTL change of two flops, so placement is not stable against small
+  changes. Placement repair met every clock (clk_core 0.0 ps, hold +23.2 ps).
+* Clock tree and hold (796 s): the scan order took the hops estimated under
+  5 ps of hold slack from 8,674 to 1,525 and the chains' flop-to-flop distance
+  from 43.5 to 66.6 mm, and removed 3,771 buffers that the SS repair had left
+  on scan data pins only. Hold buffers: 4,268 at SS func (before that
+  removal), 3,451 at FF func, 1,684 at FF shift, 3 at SS shift.
+* The first global route stopped in its repair with RSZ-3006: the divide-by-2
+  output inverter sits at (171, 114) um beside the divide-by-4, 140 um of
+  Manhattan distance from the clk_half root mux at (69, 77), and the repair
+  tried to buffer that net in front of the dont_touch mux. The specification
+  puts the divide-by-2 in the west band; nothing in the flow holds it there
+  yet. The divider output nets are now dont_touch in the global-route hook,
+  and the route ran again (grt-22).

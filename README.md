@@ -6,25 +6,28 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 ## State
 
-This is the first full pass, stopped at detailed routing. The RTL, specification, reference model and testbench are complete, and the bench, coverage and mutants pass in sign-off. The flow runs through the clock tree, hold repair in both modes and at both corners, and global routing. Detailed routing of that database had not finished when these figures were taken, so there is no GDS and no whole sign-off run yet, and the design is **not signed off**. The RTL is frozen at commit 5b4335d (see below). The figures come from commit c14f963 (runs place-17, cts-19 and grt-19 in `runs/`) and, for the bench, from commit 7ce3ad6.
+This is the first full pass, stopped before detailed routing finished. The RTL, specification, reference model and testbench are complete. The bench, coverage, mutants and the gate-level simulation of the synthesized netlist pass in sign-off. The flow runs through the clock tree, a scan order chosen on the built tree, hold repair in both modes and at both corners, and global routing. No detailed route has finished yet, so there is no GDS and no whole sign-off run, and the design is **not signed off**. The RTL is frozen at commit cce4547 (see below).
+
+Figures: the bench, coverage, mutants, size and gate-level rows come from commit cce4547 (sign-off runs with `--only`); the flow rows from cce4547 (runs place-22, repair-22, cts-22) and, for the global-route figures, from f6d0e66 (grt-21, the same flow on the RTL of 5b4335d) and c14f963 (grt-19).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, func and shift, SS and FF, with OCV | met | global-route wire estimate, SS func: WNS -1.6 ps, TNS -5.0 ps; FF func +291.9 ps; shift +4,261.8 ps (SS). Not a sign-off figure | grt-19 |
-| hold | met in both modes at SS and FF | global route: SS func +15.1 ps, FF func -14.8 ps, SS shift -7.5 ps, FF shift -14.2 ps, all misses on alignment bank 0's inputs. Not a sign-off figure | grt-19 |
+| setup, func and shift, SS and FF, with OCV | met | SS func after the tree and its repair, placement wires: -0.6 ps; FF func +242.8 ps; shift +4,249.5 ps at SS. Global-route estimate on the RTL of 5b4335d after repair: +0.1 ps. Not sign-off figures | cts-22, grt-21 |
+| hold | met in both modes at SS and FF | after each session's repair, placement wires: SS func +13.6 ps, FF func +4.3 ps, FF shift +5.1 ps, SS shift +9.6 ps (setup SS func -0.6 ps). Not sign-off figures | cts-22 |
 | skew within each domain | 80 ps | clk_core 105.8 ps SS, 92.1 ps FF; clk_half 26.1 ps, clk_quarter 16.4 ps (placement wires) | cts-19 |
 | skew at the crossing registers | 80 ps | core to half 58.8 ps, core to quarter 32.1 ps at SS | cts-19 |
 | insertion delay | 350 ps clk_core, 420 ps divided | clk_core 516.3 ps SS, 331.5 ps FF; clk_half 443.0 / 274.8 ps; clk_quarter 464.5 / 270.9 ps | cts-19 |
 | SLVT share | at most 35 % of cells | 4.3 % after global route | grt-19 |
 | static IR drop | within 3 % per rail | not measured: no routed database | |
 | modulator loop, state read to write-back | at most 8 core cycles | 7 edges by construction, with an RTL assertion in every bench run | RTL |
-| latency spread over 20 resets | 0 cycles | 0 cycles | sign-off bench, 7ce3ad6 |
-| samples per core cycle in the full-table workload | at least 1.0 | 1.0 | sign-off bench, 7ce3ad6 |
-| coverage | 90 % of lines and branches | 100 % of lines, 99.7 % of branches | sign-off coverage, 7ce3ad6 |
-| mutants | 85 % over all modules, 70 % in control logic | 29 of 30 (96.7 %), 19 of 20 (95 %) | sign-off mutants, 7ce3ad6 |
-| macro area | at least 4,800 um2 | 4,915.7 um2, all 12 macros placed | place-17 |
-| planned size | 96,000 cells at most (about 48,000 planned) | 91,273 synthesized, 91,974 after placement repair, 109,941 after the tree and hold repair | place-17, grt-19 |
-| utilization | about 54 % at placement | 54.0 % at placement (west 57.6 %, loop 55.7 %, east 36.2 %), 60.5 % after global route | place-17, grt-19 |
+| latency spread over 20 resets | 0 cycles | 0 cycles | sign-off bench, cce4547 |
+| samples per core cycle in the full-table workload | at least 1.0 | 1.0 | sign-off bench, cce4547 |
+| coverage | 90 % of lines and branches | 100 % of lines, 99.7 % of branches | sign-off coverage, cce4547 |
+| mutants | 85 % over all modules, 70 % in control logic | 29 of 30 (96.7 %), 19 of 20 (95 %) | sign-off mutants, cce4547 |
+| gate-level simulation | every run on the synthesized and the final netlist | synthesized netlist: all ten runs from three random starts and from all ones; final netlist: none yet | sign-off gatesim, cce4547 |
+| macro area | at least 4,800 um2 | 4,915.7 um2, all 12 macros placed | place-22 |
+| planned size | 96,000 cells at most (about 48,000 planned) | 91,247 synthesized (sign-off size check passes), 90,082 at placement; 102,234 after the tree, hold repair and global route on the RTL of 5b4335d | place-22, grt-21 |
+| utilization | about 54 % at placement | 54.0 % at placement (west 57.5 %, loop 55.7 %, east 36.4 %) | place-22 |
 
 ## Closed and open
 
@@ -32,22 +35,25 @@ Closed:
 
 - The specification, interface and design review documents, with the minimum delay (8 samples), write-queue depth (97 words), reset lengths, restart rules and register map derived.
 - The bit-exact reference model with its own tests, the case generator and ten generated cases.
-- The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The alignment implements the specification's minimum delay of 8 samples and its 97-word write queue. All ten bench runs pass, and so do coverage and mutants in sign-off.
-- Constraints for func and shift, the sign-off configuration, and the flow through global routing: a designed floorplan (core 241.92 by 151.20 um), power grid up to M9 with feed points every 50 um, eight location-ordered scan chains with lockup latches, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, and hold repair in one corner and mode per session.
-- The project's own scripts: scan shift through every chain of a layout netlist (passes on the global-routed database, 8 chains and 21,924 flops), the four-state reset simulation in Icarus (DR-04, with a run that must fail), the clock-target and SLVT scripts, and the floorplan and scan check.
-- CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. It took 848 s on a clean clone of 0ba9871 at 4 threads.
+- The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. All ten bench runs pass, and so do coverage, mutants, the size check and the gate-level simulation of the synthesized netlist in sign-off.
+- Constraints for func and shift, the sign-off configuration, and the flow through global routing: a designed floorplan (core 241.92 by 151.20 um), power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location after placement and ordered again on the built tree for hold, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair in one corner and mode per session, and global routing that leaves more of M2 and M3 to the pins.
+- The project's own scripts: scan shift through every chain of a layout netlist (passes on grt-21's reordered chains, 8 chains and 21,924 flops), the four-state reset simulation in Icarus (DR-04; three reset orders, one of which fails on the RTL of 5b4335d, and a run that must fail), the clock-target and SLVT scripts, and the floorplan and scan check.
+- CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- Detailed routing, GDS and the whole sign-off run (`make signoff`). The router's first pass on grt-19 left 49,997 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3, and took 51 minutes and 37 GB at 8 threads. The second pass left 10,367 after about 80 minutes and the third 8,653 after about 65, and the run (route-19) was stopped in the fourth.
-- The clock targets at SS: clk_core insertion 516 ps against 350 ps and skew 106 ps against 80 ps, and the divided insertion 443 and 465 ps against 420 ps. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own. The skew cost 13,312 hold buffers, which raised utilization from 54 % to 60.5 % and crowd M2.
-- Alignment bank 0's clock pin hangs on a leaf 54.5 um away and comes late, which leaves hold misses of up to 14.8 ps on its inputs at FF. The hold ECO stage (`make eco`, flow/eco.tcl) is written for such misses and has not been run yet.
+- Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); its detailed route on the RTL of cce4547 (grt-22) had not finished when these figures were landed.
+- The divide-by-2 is placed beside the divide-by-4, 140 um from the clk_half root mux, where the specification puts it in the west band; its output net is held out of the global-route repair (cts-22).
+- The clock targets at SS: clk_core insertion 516 ps against 350 ps and skew 106 ps against 80 ps, and the divided insertion 443 and 465 ps against 420 ps (cts-19). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, the trunk from the pin to the centred root mux costs 99 ps, and two delay buffers (42 ps) balance the ungated registers against the gated tree (cts-20).
+- Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
+- The hold ECO stage (`make eco`, flow/eco.tcl) is written and has not been run.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000. The section sums are mapped into ripple chains although the RTL builds them as prefix adders, because ABC maps the flat design at once.
 - Two mutants survive the bench (a pointer-row clock gate's inverted clock, and a bank-read condition stuck at 1 in the alignment). Both look equivalent in effect but are not proved so.
+- The bench's RTL runs start from zero state, so the reset fault below was found only by sign-off's gate-level simulation; the four-state check now has an order that finds it in RTL.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5b4335d. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. At 54 % utilization at placement, with the 9 % that the scan swap adds to the synthesized 18,043 um2 of cells and macros, the frozen netlist gives a core of 241.92 by 151.20 um (36,578 um2) and a die of 246.24 by 155.52 um (38,295 um2).
+The RTL was frozen at commit 5b4335d and is frozen again at commit cce4547. The change between them has its reason from a failing test: sign-off's gate-level simulation from random power-up states found the AHB slave's held-address flag keeping itself set through HREADY, so that HREADYOUT stayed low through a reset; the flag pair now clears one edge into any reset. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. At 54 % utilization at placement, with the 9 % that the scan swap adds to the synthesized 18,043 um2 of cells and macros, the netlist gives a core of 241.92 by 151.20 um (36,578 um2) and a die of 246.24 by 155.52 um (38,295 um2).
 
 ## Using the repository
 
@@ -74,7 +80,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `model/` | the bit-exact reference model |
 | `tb/`, `tests/` | the testbench, the case generator and the generated cases |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | flow settings and the Tcl for floorplan, power grid, scan, clock tree, hold repair, ECO and checks |
+| `flow/` | flow settings and the Tcl for floorplan, power grid, scan, scan order on the tree, clock tree, hold repair, global-route layers, ECO and checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `scripts/` | the floorplan and scan check, scan shift, four-state, clock-target and SLVT scripts |
 | `doc/` | specification, interface, design review |
