@@ -24,3 +24,9 @@ and 8 after.
   puts the divide-by-2 in the west band; nothing in the flow holds it there
   yet. The divider output nets are now dont_touch in the global-route hook,
   and the route ran again (grt-22).
+
+grt-22 (commit 2b69f14, 8 threads) then had no overflow on any layer (M2
+50.9 %, M3 46.4 % of the capacity left by the reserve, 32.3 % over all
+layers). Its repair ended at +0.1 ps of setup at SS and put 612 hold buffers
+on scan data pins of the write queue to reach +15.0 ps at SS. The database
+holds 102,986 cells. Detailed routing of it started at once (8 threads).

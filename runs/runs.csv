@@ -27,3 +27,4 @@ place-22,2026-12-23,cce4547,global placement,-96.8,-14712.9,,,,14839.9,90082
 repair-22,2026-12-23,cce4547,placement repair,0.0,0.0,23.2,,,,
 cts-22,2026-12-23,cce4547,clock tree and hold repair with scan order,,,,,,,
 grt-22a,2026-12-23,cce4547,global route (stopped in repair: RSZ-3006 on the divide-by-2 output),,,,,,,
+grt-22,2026-12-23,2b69f14,global route,0.1,,15.0,0,,,102986

@@ -8,11 +8,11 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 This is the first full pass, stopped before detailed routing finished. The RTL, specification, reference model and testbench are complete. The bench, coverage, mutants and the gate-level simulation of the synthesized netlist pass in sign-off. The flow runs through the clock tree, a scan order chosen on the built tree, hold repair in both modes and at both corners, and global routing. No detailed route has finished yet, so there is no GDS and no whole sign-off run, and the design is **not signed off**. The RTL is frozen at commit cce4547 (see below).
 
-Figures: the bench, coverage, mutants, size and gate-level rows come from commit cce4547 (sign-off runs with `--only`); the flow rows from cce4547 (runs place-22, repair-22, cts-22) and, for the global-route figures, from f6d0e66 (grt-21, the same flow on the RTL of 5b4335d) and c14f963 (grt-19).
+Figures: the bench, coverage, mutants, size and gate-level rows come from commit cce4547 (sign-off runs with `--only`); the flow rows from cce4547 and 2b69f14 (runs place-22, repair-22, cts-22, grt-22) and from earlier runs where the row names them: f6d0e66 (grt-21, the same flow on the RTL of 5b4335d) and c14f963 (cts-19, grt-19).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, func and shift, SS and FF, with OCV | met | SS func after the tree and its repair, placement wires: -0.6 ps; FF func +242.8 ps; shift +4,249.5 ps at SS. Global-route estimate on the RTL of 5b4335d after repair: +0.1 ps. Not sign-off figures | cts-22, grt-21 |
+| setup, func and shift, SS and FF, with OCV | met | SS func after the tree and its repair, placement wires: -0.6 ps; FF func +242.8 ps; shift +4,249.5 ps at SS. Global-route estimate after repair: +0.1 ps. Not sign-off figures | cts-22, grt-22 |
 | hold | met in both modes at SS and FF | after each session's repair, placement wires: SS func +13.6 ps, FF func +4.3 ps, FF shift +5.1 ps, SS shift +9.6 ps (setup SS func -0.6 ps). Not sign-off figures | cts-22 |
 | skew within each domain | 80 ps | clk_core 105.8 ps SS, 92.1 ps FF; clk_half 26.1 ps, clk_quarter 16.4 ps (placement wires) | cts-19 |
 | skew at the crossing registers | 80 ps | core to half 58.8 ps, core to quarter 32.1 ps at SS | cts-19 |
@@ -42,7 +42,7 @@ Closed:
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); its detailed route on the RTL of cce4547 (grt-22) had not finished when these figures were landed.
+- Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); grt-22, on the RTL of cce4547, has no overflow, +0.1 ps of setup and 102,986 cells, and its detailed route had not finished when these figures were landed.
 - The divide-by-2 is placed beside the divide-by-4, 140 um from the clk_half root mux, where the specification puts it in the west band; its output net is held out of the global-route repair (cts-22).
 - The clock targets at SS: clk_core insertion 516 ps against 350 ps and skew 106 ps against 80 ps, and the divided insertion 443 and 465 ps against 420 ps (cts-19). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, the trunk from the pin to the centred root mux costs 99 ps, and two delay buffers (42 ps) balance the ungated registers against the gated tree (cts-20).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
