@@ -30,3 +30,22 @@ grt-22 (commit 2b69f14, 8 threads) then had no overflow on any layer (M2
 layers). Its repair ended at +0.1 ps of setup at SS and put 612 hold buffers
 on scan data pins of the write queue to reach +15.0 ps at SS. The database
 holds 102,986 cells. Detailed routing of it started at once (8 threads).
+
+Clock targets on grt-22's database with placement wires (`make clock-targets`,
+scripts/clock_targets.tcl, one corner and mode per session):
+
+==========================  ========  ========  ======
+target                      SS (ps)   FF (ps)   limit
+==========================  ========  ========  ======
+clk_core insertion          534.7     338.2     350
+clk_core skew               105.7     90.4      80
+clk_half insertion          512.5     326.2     420
+clk_quarter insertion       484.9     286.3     420
+clk_half skew               44.7      35.5      80
+clk_quarter skew            20.2      13.4      80
+crossing core-half          68.7      68.3      80
+crossing core-quarter       30.8      24.0      80
+==========================  ========  ========  ======
+
+The latest clk_core sink is again alignment bank 0's clock pin. SLVT cells
+are 4.83 % of 102,986 (`make slvt-share`).

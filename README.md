@@ -14,10 +14,10 @@ Figures: the bench, coverage, mutants, size and gate-level rows come from commit
 |---|---|---|---|
 | setup, func and shift, SS and FF, with OCV | met | SS func after the tree and its repair, placement wires: -0.6 ps; FF func +242.8 ps; shift +4,249.5 ps at SS. Global-route estimate after repair: +0.1 ps. Not sign-off figures | cts-22, grt-22 |
 | hold | met in both modes at SS and FF | after each session's repair, placement wires: SS func +13.6 ps, FF func +4.3 ps, FF shift +5.1 ps, SS shift +9.6 ps (setup SS func -0.6 ps). Not sign-off figures | cts-22 |
-| skew within each domain | 80 ps | clk_core 105.8 ps SS, 92.1 ps FF; clk_half 26.1 ps, clk_quarter 16.4 ps (placement wires) | cts-19 |
-| skew at the crossing registers | 80 ps | core to half 58.8 ps, core to quarter 32.1 ps at SS | cts-19 |
-| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 516.3 ps SS, 331.5 ps FF; clk_half 443.0 / 274.8 ps; clk_quarter 464.5 / 270.9 ps | cts-19 |
-| SLVT share | at most 35 % of cells | 4.3 % after global route | grt-19 |
+| skew within each domain | 80 ps | clk_core 105.7 ps SS, 90.4 ps FF; clk_half 44.7 / 35.5 ps, clk_quarter 20.2 / 13.4 ps (global-route database, placement wires) | grt-22 |
+| skew at the crossing registers | 80 ps | core to half 68.7 ps SS, 68.3 ps FF; core to quarter 30.8 / 24.0 ps | grt-22 |
+| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 534.7 ps SS, 338.2 ps FF; clk_half 512.5 / 326.2 ps; clk_quarter 484.9 / 286.3 ps | grt-22 |
+| SLVT share | at most 35 % of cells | 4.83 % of 102,986 cells | grt-22 |
 | static IR drop | within 3 % per rail | not measured: no routed database | |
 | modulator loop, state read to write-back | at most 8 core cycles | 7 edges by construction, with an RTL assertion in every bench run | RTL |
 | latency spread over 20 resets | 0 cycles | 0 cycles | sign-off bench, cce4547 |
@@ -44,7 +44,7 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 
 - Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); grt-22, on the RTL of cce4547, has no overflow, +0.1 ps of setup and 102,986 cells, and its detailed route had not finished when these figures were landed.
 - The divide-by-2 is placed beside the divide-by-4, 140 um from the clk_half root mux, where the specification puts it in the west band; its output net is held out of the global-route repair (cts-22).
-- The clock targets at SS: clk_core insertion 516 ps against 350 ps and skew 106 ps against 80 ps, and the divided insertion 443 and 465 ps against 420 ps (cts-19). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, the trunk from the pin to the centred root mux costs 99 ps, and two delay buffers (42 ps) balance the ungated registers against the gated tree (cts-20).
+- The clock targets: clk_core insertion 535 ps at SS against 350 ps, skew 106 ps at SS and 90 ps at FF against 80 ps, and the divided insertion 513 and 485 ps at SS against 420 ps (grt-22; clk_half is later than on cts-19 because of the far divide-by-2 below). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, the trunk from the pin to the centred root mux costs 99 ps, and two delay buffers (42 ps) balance the ungated registers against the gated tree (cts-20).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
 - The hold ECO stage (`make eco`, flow/eco.tcl) is written and has not been run.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000. The section sums are mapped into ripple chains although the RTL builds them as prefix adders, because ABC maps the flat design at once.
