@@ -28,3 +28,4 @@ repair-22,2026-12-23,cce4547,placement repair,0.0,0.0,23.2,,,,
 cts-22,2026-12-23,cce4547,clock tree and hold repair with scan order,,,,,,,
 grt-22a,2026-12-23,cce4547,global route (stopped in repair: RSZ-3006 on the divide-by-2 output),,,,,,,
 grt-22,2026-12-23,2b69f14,global route,0.1,,15.0,0,,,102986
+route-22,2026-12-23,9d3363b,detailed route (first pass done; unfinished at landing),,,,0,44306,,
