@@ -42,7 +42,7 @@ Closed:
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); grt-22, on the RTL of cce4547, has no overflow, +0.1 ps of setup and 102,986 cells, and its detailed route had not finished when these figures were landed.
+- Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); grt-22, on the RTL of cce4547, has no overflow, +0.1 ps of setup and 102,986 cells. Its detailed route (route-22) left 44,306 violations after the first pass (45 minutes, 36 GB), most of them end-of-line keep-outs, shorts and rechecks at M2 pin access, and had not finished when these figures were landed; at that pace it needs about three more hours. The next step is lower pin density where the alignment's write queue is packed, or a larger core.
 - The divide-by-2 is placed beside the divide-by-4, 140 um from the clk_half root mux, where the specification puts it in the west band; its output net is held out of the global-route repair (cts-22).
 - The clock targets: clk_core insertion 535 ps at SS against 350 ps, skew 106 ps at SS and 90 ps at FF against 80 ps, and the divided insertion 513 and 485 ps at SS against 420 ps (grt-22; clk_half is later than on cts-19 because of the far divide-by-2 below). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, the trunk from the pin to the centred root mux costs 99 ps, and two delay buffers (42 ps) balance the ungated registers against the gated tree (cts-20).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
