@@ -46,6 +46,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock tree to another; it drives only the next scan input, which no path uses while scan_en is low"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register slave starts a transfer on NONSEQ or SEQ alike and answers IDLE and BUSY alike with a zero-wait OKAY, so only HTRANS[1] decides; bit 0 is a port of the bus and reaches no logic"
+
 # resets
 [[crossing]]
 scheme = "reset"
