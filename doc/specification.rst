@@ -490,7 +490,7 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=trim_edges``
      - trims 0 and 63, an 8-slot stream beside the longest read run on one bank, a 2-slot stream among single-slot streams
    * - ``test=restart_trim``
-     - streams removed and restored by swaps, RESTART requests, trims changed in traffic, an old beat captured on the edge that restarts its stream
+     - streams removed and restored by swaps, RESTART requests, trims changed in traffic, an old beat captured on the edge that restarts its stream, an underrun in the last pass before a restart
    * - ``test=overload``
      - loop overload on every stream with full-range coefficients, every sticky bit read and cleared, then RESTART rounds that leave out one slot at a time
    * - ``test=resets``

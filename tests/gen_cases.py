@@ -1037,11 +1037,11 @@ def case_latency():
 
 def case_restart_trim():
     plan = Plan("restart_trim", tone_source(3000, seed=9))
-    table_a = regular_table({1: (21, 8), 2: (22, 4), 3: (23, 2), 4: (24, 1), 5: (25, 1)})
+    table_a = regular_table({1: (21, 8), 2: (22, 4), 3: (23, 2), 4: (24, 1), 5: (25, 1), 63: (62, 1)})
     table_b = list(table_a)
     for index in (3, 35):
         table_b[index] = None
-    streams = [21, 22, 23, 24, 25]
+    streams = [21, 22, 23, 24, 25, 62]
     on = plan.bring_up(table_a, trims={21: 10, 22: 3, 23: 0, 24: 63, 25: 17})
     plan.wait_frame(on + 6, 13)
 
@@ -1076,9 +1076,53 @@ def case_restart_trim():
     plan.request("swap", back)
     plan.note("stream 23 enabled")
     plan.wait_frame(back + 24)
+
+    # underrun in the last pass before a restart
+    plan.note("stream 62 underruns on the edge before its restart")
+    underrun_before_restart(plan, 62)
     closing_checks(plan, streams)
     plan.end(plan.late + DRAIN)
     return plan
+
+
+def underrun_before_restart(plan, stream):
+    """Restart a stream whose pass in slot 63, just before the restart frame, misses its word."""
+    # The pass issued on I - 1 looks up its read pointer in the cycle in which the restart loads
+    # it. It must still see the old pointer, so its UNDERRUN bit is read back.
+    if plan.block.active[NUM_SLOTS - 1] != stream:
+        raise PlanError(f"{plan.name}: stream {stream} is not in slot {NUM_SLOTS - 1}")
+    plan.write_mask("restart", 1 << stream)
+
+    # find a frame whose last pass of the stream reads the first sample of a word
+    target = plan.next_target(CORE_ACCESS) + 8
+    while True:
+        trial = copy.deepcopy(plan.block)
+        start = trial.frame_start_edge(target)
+        trial.run_until(start)
+        epoch = trial.current(stream)
+        sample = epoch.passes - 1 - epoch.trim - plan.align_delay
+        if sample >= 4 and sample % 4 == 0:
+            break
+        target += 1
+    word = sample // 4
+    plan.request("restart", target)
+
+    # hold the word's beats from the due edge of its even beat until after the restart
+    due = trial.current(stream).due_edges[2 * word]
+    if trial.current(stream).captures[2 * word - 1] > due - 1:
+        raise PlanError(f"{plan.name}: beat {2 * word - 1} of stream {stream} is still on its way")
+    plan.wait(due - 1)
+    plan.hold_beats(stream, start + 2)
+    plan.block.run_until(start + 1)
+    misses = [edge for edge, missed in plan.block.events["underrun"] if missed == stream]
+    if misses != [start - 1]:
+        raise PlanError(f"{plan.name}: stream {stream} underruns on edges {misses}, expected only {start - 1}")
+
+    # read the flag once the pass has left the pipeline
+    plan.wait(start + 128)
+    value, certain = plan.read_sticky("underrun")
+    if not (value & certain) >> stream & 1:
+        raise PlanError(f"{plan.name}: UNDERRUN of stream {stream} is not certain when read")
 
 
 def visibility_probe(plan, stream, distance):
