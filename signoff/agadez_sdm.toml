@@ -3,6 +3,9 @@
 include = "signoff/agadez_sdm.limits.toml"
 design = "design.json"
 
+# The routed block holds about 103,000 cells, so every tool gets three times its usual time
+patience = 3
+
 # The build folder, which -D build=DIR points elsewhere
 [vars]
 build = "build"
