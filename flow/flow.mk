@@ -123,16 +123,17 @@ $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@ && \
 	echo "flow: global route took $$(( $$(date +%s) - start )) s"
 
-# The detailed router stops after ROUTE_PASSES passes, violations or not. On this placement a
-# pass takes 45 to 80 minutes at 8 threads and leaves thousands of violations for the next
-# (route-19: 49,997, 10,367 and 8,653 after three passes), so the kit's 64 would not end
-# within a working session. The violations left are sign-off's routing and DRC misses.
-ROUTE_PASSES ?= 3
+# The detailed router stops after pass ROUTE_LAST_PASS (numbered from 0), violations or not. On
+# this placement a pass takes 45 to 80 minutes at 8 threads and leaves thousands of violations
+# for the next (route-23: 44,306, 8,780 and 7,068 after the first three), so the kit's 64
+# would not end within a working session. The violations left are sign-off's routing and DRC
+# misses.
+ROUTE_LAST_PASS ?= 3
 
 $(FLOW_WORK)/route.odb: $(FLOW_WORK)/grt.odb
-	@echo "flow: detailed route, at most $(ROUTE_PASSES) passes"
+	@echo "flow: detailed route, passes 0 to $(ROUTE_LAST_PASS)"
 	@start=$$(date +%s); \
-	$(FLOW_LATE) DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	$(FLOW_LATE) DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	cp $(FLOW_RESULTS)/5_route.odb $@ && \
 	echo "flow: detailed route took $$(( $$(date +%s) - start )) s"
 
