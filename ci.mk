@@ -64,7 +64,7 @@ signoff: $(FINAL_DB)
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
 	echo "signoff: clock targets at SS and FF"; \
 	$(MAKE) --no-print-directory clock-targets CLOCK_DB=$(FINAL_DB) \
-	  $(if $(wildcard $(FINAL_SPEF)/slow.spef),CLOCK_SPEF_SLOW=$(FINAL_SPEF)/slow.spef CLOCK_SPEF_FAST=$(FINAL_SPEF)/fast.spef) \
+	  CLOCK_SPEF_SLOW=$(FINAL_SPEF)/SS.spef CLOCK_SPEF_FAST=$(FINAL_SPEF)/FF.spef \
 	  || failed="$$failed clock-targets"; \
 	echo "signoff: SLVT share"; \
 	$(MAKE) --no-print-directory slvt-share CLOCK_DB=$(FINAL_DB) || failed="$$failed slvt-share"; \

@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if { $type eq "BLOCK" } {
     lappend macros $inst
-  } elseif { [string match CORE* $type] } {
+  } elseif { [string match CORE* $type] && ![[$inst getMaster] isFiller] } {
     lappend cells $inst
   }
 }

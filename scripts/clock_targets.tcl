@@ -84,6 +84,11 @@ if { $parasitics ne "" } {
   puts "$tag: reading $parasitics"
   read_spef $parasitics
   set wires "extracted"
+
+  # Time the design before asking for pin arrivals
+  # With only read_spef before it, get_property arrival crashed OpenROAD (signal 11 in
+  # Graph::pinVertices), because no timing graph had been built yet.
+  report_worst_slack -max -digits 1
 } else {
   estimate_parasitics -placement
   set wires "placement estimate"
