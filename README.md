@@ -2,32 +2,37 @@
 
 agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma modulators for a distributed-antenna hub. It takes each carrier as real 16-bit IF samples over AXI4-Stream, delays each stream by its own trim, noise-shapes it in one pipelined loop of four resonator sections at 1062.5 MHz, and sends 4-bit outputs packed into 64-bit words to the fronthaul framer. The block `agadez_sdm` is hardened flat in ASAP7 (SS, 0.63 V, 100 C) with 12 SRAM macros, five clocks and two modes (func, shift).
 
-![Placed layout](doc/layout_place.png)
+![Routed layout, M2 to M9](doc/layout_route.png)
 
 ## State
 
-This is the first full pass, stopped before detailed routing finished. The RTL, specification, reference model and testbench are complete. The bench, coverage, mutants and the gate-level simulation of the synthesized netlist pass in sign-off. The flow runs through the clock tree, a scan order chosen on the built tree, hold repair in both modes and at both corners, and global routing. No detailed route has finished yet, so there is no GDS and no whole sign-off run, and the design is **not signed off**. The RTL is frozen at commit cce4547 (see below).
+This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**: the last whole sign-off run ends in SIGNOFF OPEN, with routing, DRC, LVS, slack, IR drop, clock slew and electrical checks open in `signoff/pending`. The detailed router was stopped after its fourth pass with 370 violations, so that a routed database existed within one working session. The RTL is frozen at commit cce4547 (see below).
 
-Figures: the bench, coverage, mutants, size and gate-level rows come from commit cce4547 (sign-off runs with `--only`); the flow rows from cce4547 and 2b69f14 (runs place-22, repair-22, cts-22, grt-22) and from earlier runs where the row names them: f6d0e66 (grt-21, the same flow on the RTL of 5b4335d) and c14f963 (cts-19, grt-19).
+Figures: the routed rows come from route-23 (detailed route of grt-22 at af96e9d, final stage and `make signoff` at 1671542, with the clock-target script run again at the commit that fixed it, after its first run crashed on the extracted wires). The bench, coverage and mutant rows come from that sign-off run too. Earlier rows name their runs: place-22 and grt-22 at cce4547 and 2b69f14. Figures that rest on the macros' typical-only views (power, IR drop and the macros' timing at SS and FF) are estimates.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup, func and shift, SS and FF, with OCV | met | SS func after the tree and its repair, placement wires: -0.6 ps; FF func +242.8 ps; shift +4,249.5 ps at SS. Global-route estimate after repair: +0.1 ps. Not sign-off figures | cts-22, grt-22 |
-| hold | met in both modes at SS and FF | after each session's repair, placement wires: SS func +13.6 ps, FF func +4.3 ps, FF shift +5.1 ps, SS shift +9.6 ps (setup SS func -0.6 ps). Not sign-off figures | cts-22 |
-| skew within each domain | 80 ps | clk_core 105.7 ps SS, 90.4 ps FF; clk_half 44.7 / 35.5 ps, clk_quarter 20.2 / 13.4 ps (global-route database, placement wires) | grt-22 |
-| skew at the crossing registers | 80 ps | core to half 68.7 ps SS, 68.3 ps FF; core to quarter 30.8 / 24.0 ps | grt-22 |
-| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 534.7 ps SS, 338.2 ps FF; clk_half 512.5 / 326.2 ps; clk_quarter 484.9 / 286.3 ps | grt-22 |
-| SLVT share | at most 35 % of cells | 4.83 % of 102,986 cells | grt-22 |
-| static IR drop | within 3 % per rail | not measured: no routed database | |
+| setup, func and shift, SS and FF, with OCV | met | func -75.7 ps at SS (145 endpoints, TNS -2.86 ns), +180.2 ps at TT, +240.6 ps at FF; shift +4,281 ps at SS | signoff-23 |
+| hold | met in both modes at SS and FF | func +2.1 ps at SS, -14.3 ps at TT, -25.5 ps at FF (539 endpoints); shift -84.7 ps at SS, -56.8 ps at FF (550 endpoints) | signoff-23 |
+| skew within each domain | 80 ps | clk_core 98.5 ps SS, 85.0 ps FF; clk_half 42.4 / 34.5 ps; clk_quarter 18.4 / 12.6 ps (extracted wires) | route-23 |
+| skew at the crossing registers | 80 ps | core to half 141.3 ps SS, 131.1 ps FF; core to quarter 35.8 / 23.3 ps | route-23 |
+| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 560.6 ps SS, 365.3 ps FF; clk_half 609.2 / 415.7 ps; clk_quarter 513.8 / 314.6 ps | route-23 |
+| SLVT share | at most 35 % of cells | 4.83 % of 102,986 cells | route-23 |
+| static IR drop | within 3 % per rail | 5.58 % VDD, 5.51 % VSS at 112.2 mW (estimate) | signoff-23 |
+| power | reported | 112.2 mW on the workload, 80.6 mW of it in the macros (estimate) | signoff-23 |
+| routing and DRC | clean | 370 router violations after pass 3; sign-off finds 241 rule hits and 31 shorts, the kit's deck 18 hits, LVS 22 shorts | route-23, signoff-23 |
 | modulator loop, state read to write-back | at most 8 core cycles | 7 edges by construction, with an RTL assertion in every bench run | RTL |
-| latency spread over 20 resets | 0 cycles | 0 cycles | sign-off bench, cce4547 |
-| samples per core cycle in the full-table workload | at least 1.0 | 1.0 | sign-off bench, cce4547 |
-| coverage | 90 % of lines and branches | 100 % of lines, 99.7 % of branches | sign-off coverage, cce4547 |
-| mutants | 85 % over all modules, 70 % in control logic | 29 of 30 (96.7 %), 19 of 20 (95 %) | sign-off mutants, cce4547 |
-| gate-level simulation | every run on the synthesized and the final netlist | synthesized netlist: all ten runs from three random starts and from all ones; final netlist: none yet | sign-off gatesim, cce4547 |
-| macro area | at least 4,800 um2 | 4,915.7 um2, all 12 macros placed | place-22 |
-| planned size | 96,000 cells at most (about 48,000 planned) | 91,247 synthesized (sign-off size check passes), 90,082 at placement; 102,234 after the tree, hold repair and global route on the RTL of 5b4335d | place-22, grt-21 |
-| utilization | about 54 % at placement | 54.0 % at placement (west 57.5 %, loop 55.7 %, east 36.4 %) | place-22 |
+| latency spread over 20 resets | 0 cycles | 0 cycles | signoff-23 bench |
+| samples per core cycle in the full-table workload | at least 1.0 | 1.0 | signoff-23 bench |
+| coverage | 90 % of lines and branches | 100 % of lines, 99.7 % of branches | signoff-23 |
+| mutants | 85 % over all modules, 70 % in control logic | 30 of 30 (100 %), 19 of 20 (95 %) | signoff-23 |
+| gate-level simulation | every run on the synthesized and the final netlist | all ten runs on both netlists, from three random starts and from all ones | signoff-23 |
+| macro area | at least 4,800 um2 | 4,915.7 um2, all 12 macros placed | signoff-23 |
+| planned size | 96,000 cells at most (about 48,000 planned) | 91,247 synthesized (the size check passes), 90,082 at placement, 102,986 routed | signoff-23, place-22 |
+| utilization | about 54 % at placement | 54.0 % at placement; 59.5 % routed (west 58.1 %, loop 58.1 %, east 37.5 %) | place-22, route-23 |
+| die | | 246.24 by 155.52 um (38,295 um2), core 241.92 by 151.20 um | signoff-23 |
+
+The stage times of route-23 at 8 threads were: detailed route 13,728 s (four passes), final stage 286 s, whole sign-off about 20 minutes. Earlier stages of grt-22 at 8 threads: clock tree and hold repair 796 s, global route 834 s. The scan-shift script passed on the final netlist (8 chains, 21,925 flops), the four-state check passed in all three reset orders, and the floorplan script passed on the final database.
 
 ## Closed and open
 
@@ -35,21 +40,22 @@ Closed:
 
 - The specification, interface and design review documents, with the minimum delay (8 samples), write-queue depth (97 words), reset lengths, restart rules and register map derived.
 - The bit-exact reference model with its own tests, the case generator and ten generated cases.
-- The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. All ten bench runs pass, and so do coverage, mutants, the size check and the gate-level simulation of the synthesized netlist in sign-off.
-- Constraints for func and shift, the sign-off configuration, and the flow through global routing: a designed floorplan (core 241.92 by 151.20 um), power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location after placement and ordered again on the built tree for hold, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair in one corner and mode per session, and global routing that leaves more of M2 and M3 to the pins.
-- The project's own scripts: scan shift through every chain of a layout netlist (passes on grt-21's reordered chains, 8 chains and 21,924 flops), the four-state reset simulation in Icarus (DR-04; three reset orders, one of which fails on the RTL of 5b4335d, and a run that must fail), the clock-target and SLVT scripts, and the floorplan and scan check.
+- The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The bench, coverage, mutants, size check, equivalence, RTL match and gate-level simulation of the synthesized and the final netlist pass in sign-off.
+- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, and detailed routing stopped after pass 3.
+- The whole sign-off ran once on the routed design (`make signoff`), and the project's own scripts ran on it: scan shift, four-state reset, clock targets on extracted wires at SS and FF, SLVT share and the floorplan check.
 - CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- Detailed routing, GDS and the whole sign-off run (`make signoff`). route-19 (on grt-19, 109,941 cells) was stopped in its fourth pass with 8,653 violations after about three and a half hours. The scan order and the M2 and M3 reserve took the next database to about 102,000 cells and 20 % less M2 wire (grt-21); grt-22, on the RTL of cce4547, has no overflow, +0.1 ps of setup and 102,986 cells. Its detailed route (route-22) left 44,306 violations after the first pass (45 minutes, 36 GB), most of them end-of-line keep-outs, shorts and rechecks at M2 pin access, and had not finished when these figures were landed; at that pace it needs about three more hours. The next step is lower pin density where the alignment's write queue is packed, or a larger core.
-- The divide-by-2 is placed beside the divide-by-4, 140 um from the clk_half root mux, where the specification puts it in the west band; its output net is held out of the global-route repair (cts-22).
-- The clock targets: clk_core insertion 535 ps at SS against 350 ps, skew 106 ps at SS and 90 ps at FF against 80 ps, and the divided insertion 513 and 485 ps at SS against 420 ps (grt-22; clk_half is later than on cts-19 because of the far divide-by-2 below). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, the trunk from the pin to the centred root mux costs 99 ps, and two delay buffers (42 ps) balance the ungated registers against the gated tree (cts-20).
+- `make signoff` has not yet run from a clean checkout in one go. Its stages were made in turn in one build folder, from synthesis at cce4547 to the final stage at 1671542, and between grt-22 and the final stage the flow changed only in the router's pass limit and the picture's colors.
+- Routing, DRC and LVS: the router stopped after pass 3 with 370 violations, in the alignment region west of x = 100 um. More passes, or an ECO route of the marked regions, are next. Pass 3 removed 95 % of what pass 2 left, so the kit's full schedule is likely to converge, at about four hours for the first four passes.
+- Slack: setup -75.7 ps at SS into bank 1's write data, and hold misses at FF and TT in func and at every corner in shift, because hold was repaired on global-route estimates. The hold ECO on the routed database (`make eco`) is written and has not run.
+- IR drop 5.6 % against 3 % at the state macros on the south edge; the grid below M8 has not been sized for this load.
+- Clock slew at TT (128.5 ps against 60 ps) on 76 pins, 30 signal pins over the slew limit at SS, and 16 scan ports without a port buffer.
+- The clock targets: clk_core insertion 561 ps at SS against 350 ps, skew 99 ps at SS and 85 ps at FF against 80 ps, clk_half insertion 609 ps and the core-to-half crossing 141 ps at SS. The divide-by-2 is placed beside the divide-by-4, about 140 um from the clk_half root mux, where the specification puts it in the west band; a trial that places each divided root mux at the centre of its sinks with its divider beside it is under way and not landed. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root mux costs 99 ps (cts-20).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
-- The hold ECO stage (`make eco`, flow/eco.tcl) is written and has not been run.
-- The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000. The section sums are mapped into ripple chains although the RTL builds them as prefix adders, because ABC maps the flat design at once.
-- Two mutants survive the bench (a pointer-row clock gate's inverted clock, and a bank-read condition stuck at 1 in the alignment). Both look equivalent in effect but are not proved so.
-- The bench's RTL runs start from zero state, so the reset fault below was found only by sign-off's gate-level simulation; the four-state check now has an order that finds it in RTL.
+- The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000.
+- Mutant 107 (a bank-read condition stuck at 1 in the alignment) survives the bench. It only adds bank reads for passes that take fill samples, which no port shows, and it is not proved equivalent. Mutant 17 is now caught by an underrun in the last pass before a restart.
 
 ## RTL freeze
 
