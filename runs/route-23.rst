@@ -50,6 +50,16 @@ the RTL match passed. The scan-shift script passed on the final netlist
 three reset orders. The utilization script counted the filler and decap
 cells and reported 97 %, so it now leaves physical-only cells out.
 
+The worst paths per mode, corner and check are in route-23-paths.txt. The
+worst func hold path at FF shows why the write queue misses hold: the
+launching flop hangs on the ungated core tree and the capturing entry on its
+own clock gate's tree, which arrives 93 ps later::
+
+    0.2750 ^ u_align.w1_data_q[11]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.3381 v u_align.u_write_queue.g_entry[31].data_q[11]$_DFF_P_/D
+    0.3677 ^ u_align.u_write_queue.g_entry[31].data_q[11]$_DFF_P_/CLK
+   -0.0255   slack (VIOLATED)
+
 The flow's hold repair ran on placement and global-route wires, and the
 routed wires left 539 hold misses at FF in func and 550 in shift. The hold
 ECO on the routed database (``make eco``) is the next step for those, and
