@@ -13,6 +13,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr divider_flops
+
+  # Free the flop, held since placement, because the tree builder must connect its clock pin
+  $inst setDoNotTouch 0
   if { ![string match *_ASAP7_75t_SL [[$inst getMaster] getName]] } {
     utl::error FLW 921 "Divider flop [$inst getName] is not SLVT."
   }

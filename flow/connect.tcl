@@ -1,4 +1,6 @@
-# Supply connections
+# After global placement
 
 # Connect the cells that placement added since the grid was built
 connect_supplies
+
+source [file join [file dirname [info script]] dividers.tcl]
