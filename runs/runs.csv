@@ -31,3 +31,5 @@ grt-22,2026-12-23,2b69f14,global route,0.1,,15.0,0,,,102986
 route-22,2026-12-23,9d3363b,detailed route (first pass done; unfinished at landing),,,,0,44306,,
 route-23,2026-12-23,af96e9d,detailed route of grt-22 (passes 0 to 3),,,,0,370,,102986
 signoff-23,2026-12-23,1671542,final stage and whole sign-off on route-23,-75.7,-2863.0,-84.7,0,18,16695.6,102986
+cts-24,2026-12-23,c5f3361+,clock tree trial with divided roots at their sinks and cell padding (padding not landed),,,,,,,
+grt-24,2026-12-23,c5f3361+,global route of the trial (padding not landed; not routed further),-0.2,,,0,,,

@@ -52,7 +52,8 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 - Slack: setup -75.7 ps at SS into bank 1's write data, and hold misses at FF and TT in func and at every corner in shift, because hold was repaired on global-route estimates. The hold ECO on the routed database (`make eco`) is written and has not run.
 - IR drop 5.6 % against 3 % at the state macros on the south edge; the grid below M8 has not been sized for this load.
 - Clock slew at TT (128.5 ps against 60 ps) on 76 pins, 30 signal pins over the slew limit at SS, and 16 scan ports without a port buffer.
-- The clock targets: clk_core insertion 561 ps at SS against 350 ps, skew 99 ps at SS and 85 ps at FF against 80 ps, clk_half insertion 609 ps and the core-to-half crossing 141 ps at SS. The divide-by-2 is placed beside the divide-by-4, about 140 um from the clk_half root mux, where the specification puts it in the west band; a trial that places each divided root mux at the centre of its sinks with its divider beside it is under way and not landed. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root mux costs 99 ps (cts-20).
+- The clock targets: clk_core insertion 561 ps at SS against 350 ps, skew 99 ps at SS and 85 ps at FF against 80 ps, clk_half insertion 609 ps and the core-to-half crossing 141 ps at SS. In route-23 the divide-by-2 sat beside the divide-by-4, about 140 um from the clk_half root mux, where the specification puts it in the west band. Each divided root mux is now placed at the centre of its sinks with its divider beside it (c5f3361, after route-23), which took the core-to-half crossing at placement wires from 68.7 to 55.1 ps at SS and from 68.3 to 38.5 ps at FF in the trial cts-24; it has not been routed yet. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root mux costs 99 ps (cts-20).
+- Cell padding for pin access was tried in cts-24 and grt-24 (no overflow, -0.2 ps of setup, about 1,100 more hold buffers at SS) and is not landed, because no detailed route has judged it.
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000.
 - Mutant 107 (a bank-read condition stuck at 1 in the alignment) survives the bench. It only adds bank reads for passes that take fill samples, which no port shows, and it is not proved equivalent. Mutant 17 is now caught by an underrun in the last pass before a restart.
