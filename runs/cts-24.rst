@@ -18,16 +18,16 @@ and the clk_quarter mux to (220.7, 91.3) um among its 467 sinks in the east.
 The clock-target script gave these figures on the trees, with placement
 wires:
 
-=============================  ==============  ==============
-target (SS / FF, ps)           cts-22     cts-24
-=============================  ==============  ==============
+=============================  =============  =============
+target (SS / FF, ps)           cts-22         cts-24
+=============================  =============  =============
 clk_core insertion             534.7 / 338.2  557.2 / 347.1
 clk_core skew                  105.7 / 90.4   102.9 / 90.4
 clk_half insertion             512.5 / 326.2  495.2 / 299.0
 clk_quarter insertion          484.9 / 286.3  486.8 / 276.7
 core to half at the crossings  68.7 / 68.3    55.1 / 38.5
 core to quarter                30.8 / 24.0    29.9 / 21.5
-=============================  ==============  ==============
+=============================  =============  =============
 
 route-23 measured the core-to-half crossing at 141.3 ps at SS on extracted
 wires, where the divide-by-2's output wire ran 140 um across the die. The

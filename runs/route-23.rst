@@ -1,5 +1,5 @@
 route-23: detailed routing of grt-22 in four passes, then the final stage
-========================================================================
+=========================================================================
 
 ``make detail-route`` at 8 threads with the router stopped after pass 3
 (``ROUTE_LAST_PASS = 3``) on grt-22 (102,986 cells, no global-route overflow).
