@@ -15,7 +15,7 @@ check:
 	@$(MAKE) --no-print-directory check-floorplan
 	@echo "check: all steps passed"
 
-check-bench:
+check-bench: $(MACRO_VIEWS)
 	@echo "check: sign-off lock, design, bench and coverage"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
@@ -27,7 +27,7 @@ check-four-state:
 
 # Mutants need a bench whose runs all pass, so they start with the first
 # landing whose bench passes; until then the step says so and stops nothing
-check-mutants:
+check-mutants: $(MACRO_VIEWS)
 	@bench=$$(python3 -c 'import json; print(json.load(open("$(BUILD)/signoff/bench/report.json"))["checks"]["bench"]["status"])') || exit 1; \
 	if [ "$$bench" = "pass" ]; then \
 	  echo "check: sign-off mutants"; \
@@ -36,7 +36,7 @@ check-mutants:
 	  echo "check: mutants NOT RUN: the bench check is '$$bench', and mutants run once every bench run passes (signoff/pending)"; \
 	fi
 
-check-early: $(PLACED_DB)
+check-early: $(PLACED_DB) $(MACRO_VIEWS)
 	@echo "check: early sign-off on $(PLACED_DB)"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB)
 
@@ -54,7 +54,7 @@ FINAL_NETLIST = $(BUILD)/flow/results/asap7/agadez_sdm/base/6_final.v
 FINAL_SPEF = $(BUILD)/signoff/full/parasitics
 
 .PHONY: signoff
-signoff: $(FINAL_DB)
+signoff: $(FINAL_DB) $(MACRO_VIEWS)
 	@failed=""; \
 	echo "signoff: sign-off run on the final database"; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --record --out $(BUILD)/signoff/full || failed="$$failed signoff"; \

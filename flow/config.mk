@@ -50,7 +50,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY ?= 0.60
+# Pad every cell by one site on each side in global and detailed placement, so that
+# neighbours' M1 pins leave the router room for access. route-23 left its violations at pin
+# access on M2 and M3 in the alignment region. With the pads the cells need a density of 0.70;
+# the trial grt-24 then routed globally with no overflow and -0.2 ps of setup.
+export PLACE_DENSITY ?= 0.70
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT ?= 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,7 @@
 # After global placement
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # Connect the cells that placement added since the grid was built
 connect_supplies
 

@@ -50,7 +50,7 @@ $(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb flow/floorplan.tcl flow/scan.
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@ && \
 	echo "flow: floorplan took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/place.odb: $(FLOW_WORK)/floorplan.odb flow/connect.tcl flow/dividers.tcl flow/picture.py
+$(FLOW_WORK)/place.odb: $(FLOW_WORK)/floorplan.odb flow/connect.tcl flow/port_buffers.tcl flow/dividers.tcl flow/picture.py
 	@echo "flow: global placement"
 	@start=$$(date +%s); \
 	$(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
@@ -82,9 +82,16 @@ $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.t
 # result stands in for the flow's own 3_place.odb.
 FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	FLOW_FUNC_SDC=$(abspath constraints/func.sdc) FLOW_SHIFT_SDC=$(abspath constraints/shift.sdc)
-# The FF and shift sessions repair to 5 ps. With the 15 ps of the SS repair, the FF session
-# found 15,703 functional endpoints to pad, most of them plain register-to-register paths.
-FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_SLACK_MARGIN=5
+# The FF and shift sessions repair to margins below the 15 ps of the SS repair, with which the FF
+# session found 15,703 functional endpoints to pad, most of them plain register-to-register
+# paths. On route-23, repaired to 5 ps on placement wires, the routed design missed hold by up to
+# 25.5 ps in func at FF and by 56.8 to 84.7 ps in shift, mostly from scan_in ports and on chain
+# hops into gated branches. Shift is now repaired to 20 ps (func at FF stays at 5): shift paths
+# have over 4 ns of setup to spare and scan data pins are not timed in func, so the shift
+# margin costs func nothing. The rest is left to the hold ECO on the routed database.
+HOLD_MARGIN_FUNC = 5
+HOLD_MARGIN_SHIFT = 20
+FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
 # The chains are ordered again on the built tree, at FF, ahead of the hold repair.
 FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORNER=BC \
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
@@ -106,11 +113,11 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_re
 	cp constraints/func.sdc $(FLOW_RESULTS)/3_place.sdc && \
 	$(FLOW_LATE) do-4_1_cts && \
 	$(FLOW_SCAN_ORDER) && \
-	$(FLOW_HOLD) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_scan_order HOLD_OUTPUT=4_2_hold_func_fast \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_FUNC) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_scan_order HOLD_OUTPUT=4_2_hold_func_fast \
 	  RUN_LOG_NAME_STEM=4_2_hold_func_fast && \
-	$(FLOW_HOLD) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
 	  RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
-	$(FLOW_HOLD) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
 	  RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
 	cp $(FLOW_RESULTS)/4_4_hold_shift_slow.odb $(FLOW_RESULTS)/4_cts.odb && \
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
@@ -123,12 +130,13 @@ $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@ && \
 	echo "flow: global route took $$(( $$(date +%s) - start )) s"
 
-# The detailed router stops after pass ROUTE_LAST_PASS (numbered from 0), violations or not. On
-# this placement a pass takes 45 to 80 minutes at 8 threads and leaves thousands of violations
-# for the next (route-23: 44,306, 8,780 and 7,068 after the first three), so the kit's 64
-# would not end within a working session. The violations left are sign-off's routing and DRC
-# misses.
-ROUTE_LAST_PASS ?= 3
+# The detailed router stops after pass ROUTE_LAST_PASS (numbered from 0), violations or not, or
+# earlier once none are left. On route-23 the first four passes took 46, 69, 67 and about 40
+# minutes at 8 threads and left 44,306, 8,780, 7,068 and 370 violations. Later passes rework
+# the regions around the violations left, so six more are expected to cost less than one of the
+# first; this is not yet measured. The kit's 64 would not end within a working session if the count stalled. The
+# violations left are sign-off's routing and DRC misses.
+ROUTE_LAST_PASS ?= 9
 
 $(FLOW_WORK)/route.odb: $(FLOW_WORK)/grt.odb
 	@echo "flow: detailed route, passes 0 to $(ROUTE_LAST_PASS)"

@@ -25,17 +25,23 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # macros
+# Each macro's Liberty is a copy of the kit's view without its placeholder power tables, written
+# into the build folder by make macro-views (scripts/macro_views.py). Power and IR drop then count
+# each macro at the 2 mW that the specification gives, and the timing tables are the kit's.
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
+lib = "$build/macros/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+lib = "$build/macros/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lib = "$build/macros/fakeregfile_128x64.lib"
 
 # scan
 [[inserted]]
