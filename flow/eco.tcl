@@ -1,4 +1,7 @@
-# Hold repair on the routed database
+# Hold repair on the routed database, one mode at one corner
+# Each session repairs hold in one mode at one corner, places the new cells with every other cell
+# locked, and takes the wires off every net that a new or resized cell touches. flow/eco_route.tcl
+# then routes those nets once, after all the sessions.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -8,24 +11,31 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set tag "eco $::env(ECO_MODE) $::env(CORNER)"
 
-# Time the mode on extracted wires at one corner
+# Time the mode on the routed wires
+# The wires are read from the final stage's SPEF. Extracting them in this session rewrites the
+# routed wires, and the detailed router then finds breaks in nets that the ECO does not touch
+# (DRT-0206, tried on the kit's gcd). The kit has one set of extraction rules for every corner.
+# Nets whose wires an earlier session took off keep the SPEF's figures where they existed before
+# it, and new nets have no wire at all until eco_route.tcl routes them.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_[string toupper $::env(ECO_MODE)]_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(ECO_SPEF)
 puts "$tag: before repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# Note the cells before repair, and lock them so that only new cells move
+# Note the cells before repair
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] [$inst getPlacementStatus]
+  dict set existing [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 remove_fillers
-global_route -start_incremental
+
+# Repair hold alone; the repair keeps setup as it is
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Place the new cells, with every other cell locked
 foreach inst [$block getInsts] {
   if { [dict exists $existing [$inst getName]] && [$inst isPlaced] && ![$inst isFixed] } {
     $inst setPlacementStatus LOCKED
@@ -35,19 +45,26 @@ detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $existing $name] && [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus [dict get $existing $name]
+    $inst setPlacementStatus [lindex [dict get $existing $name] 0]
   }
 }
+check_placement -verbose
 
-# Take the wires off every net that a new cell touches, and route them again
+# Take the wires off every net that a new or resized cell touches
 set touched [dict create]
+set added 0
 foreach inst [$block getInsts] {
-  if { [dict exists $existing [$inst getName]] } {
-    continue
+  set name [$inst getName]
+  if { [dict exists $existing $name] } {
+    if { [lindex [dict get $existing $name] 1] eq [[$inst getMaster] getName] } {
+      continue
+    }
+  } else {
+    incr added
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
       dict set touched [$net getName] $net
     }
   }
@@ -58,17 +75,6 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "$tag: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
-filler_placement $::env(FILL_CELLS)
+puts "$tag: $added cells added, [dict size $touched] nets left for routing"
 connect_supplies
-
-# Report the mode again on new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "$tag: after repair"
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

@@ -97,12 +97,11 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route eco final
+.PHONY: clock-tree global-route detail-route final
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
 detail-route: $(FLOW_WORK)/route.odb
-eco: $(FLOW_WORK)/eco.odb
 final: $(FLOW_WORK)/final.odb
 
 $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_repair.tcl flow/hold.tcl \
@@ -150,22 +149,38 @@ FLOW_FINAL = $(FLOW_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
 	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(FLOW_WORK)/final.png
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
-	@echo "flow: final database and GDS"
+# The final stage runs once on the routed database, whose SPEF the hold ECO reads, and once
+# more after the ECO.
+$(FLOW_WORK)/final_pre_eco.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
+	@echo "flow: final stage on the routed database"
 	@start=$$(date +%s); \
 	$(FLOW_FINAL) && \
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_WORK)/final_pre_eco.spef && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
 	echo "flow: final stage took $$(( $$(date +%s) - start )) s"
 
-# Hold ECO on the routed database, for the misses that sign-off finds in the final one
-# It repairs hold at FF in func on extracted wires, places the new cells with every other
-# cell locked, routes only the nets they touch, and then runs the final stage again.
-$(FLOW_WORK)/eco.odb: $(FLOW_WORK)/final.odb flow/eco.tcl
+# Hold ECO on the routed database
+# Hold is repaired on the routed wires in func at FF and in shift at FF and at SS, a session each,
+# every session with the cells before it locked. The nets that the new cells touch are then routed
+# in one detailed route, and the final stage runs again. Sign-off times hold at TT as well, which
+# no session loads; on route-23 every TT miss was smaller than the FF or SS miss of its mode.
+ECO_HOLD_MARGIN ?= 10
+FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SPEF=$(abspath $(FLOW_WORK))/final_pre_eco.spef
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_route.tcl
 	@echo "flow: hold ECO on the routed database"
 	@start=$$(date +%s); \
-	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNER=BC ECO_MODE=func ECO_HOLD_MARGIN=5 \
-	  ECO_INPUT=5_route ECO_OUTPUT=5_4_eco_func RUN_LOG_NAME_STEM=5_4_eco_func && \
-	cp $(FLOW_RESULTS)/5_4_eco_func.odb $(FLOW_RESULTS)/5_route.odb && \
+	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb && \
+	$(FLOW_ECO) CORNER=BC ECO_MODE=func ECO_INPUT=5_4_pre_eco ECO_OUTPUT=5_5_eco_func_fast \
+	  RUN_LOG_NAME_STEM=5_5_eco_func_fast && \
+	$(FLOW_ECO) CORNER=BC ECO_MODE=shift ECO_INPUT=5_5_eco_func_fast ECO_OUTPUT=5_6_eco_shift_fast \
+	  RUN_LOG_NAME_STEM=5_6_eco_shift_fast && \
+	$(FLOW_ECO) CORNER=WC ECO_MODE=shift ECO_INPUT=5_6_eco_shift_fast ECO_OUTPUT=5_7_eco_shift_slow \
+	  RUN_LOG_NAME_STEM=5_7_eco_shift_slow && \
+	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT=5_7_eco_shift_slow \
+	  ECO_OUTPUT=5_8_eco_route RUN_LOG_NAME_STEM=5_8_eco_route && \
+	cp $(FLOW_RESULTS)/5_8_eco_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(FLOW_FINAL) && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
 	echo "flow: hold ECO and final stage took $$(( $$(date +%s) - start )) s"

@@ -1,0 +1,61 @@
+run-25: the whole flow from synthesis on a new build folder
+============================================================
+
+The build folder of the earlier runs was gone, so this run made every stage
+anew from commit 5d17f47, at 8 threads: synthesis, floorplan, placement with
+one site of padding on each side of every cell (density 0.70), buffers on the
+19 scan ports that the flow's port buffering leaves out, the divided root
+muxes at the centre of their sinks (c5f3361), the clock tree with hold repair
+in shift to 20 ps, global route, and detailed routing up to pass 9.
+
+Placement (place-25)
+--------------------
+
+Synthesis took 100 s and the floorplan 47 s. Global placement took 255 s,
+detailed placement 80 s and placement repair 94 s. After repair, with ideal
+clocks and placement wires: 90,467 cells, 54.5 % of the core (west band
+59.3 %, loop 55.2 %, east band 36.7 %), clk_core setup -0.5 ps on one
+endpoint, 0.08 % SLVT. The port step added buffers at scan_clk, scan_en,
+scan_mode, scan_in[0..7] and scan_out[0..7]. The clk_half mux went to (40.9,
+64.6) um among its 43 sinks and the clk_quarter mux to (220.7, 91.3) um among
+its 467, as in cts-24.
+
+Clock tree (cts-25)
+-------------------
+
+The stage took 1,077 s (cts-22: 796 s). Hold buffers: 5,746 in the tree
+step's repair at SS in func (15 ps), 2,718 at FF in func (5 ps), 7,682 at FF
+in shift (20 ps; grt-24 had 1,892 at 5 ps), none at SS in shift. After the
+repairs the placement-wire slack was: setup +0.3 ps at SS in func, hold
+-1.0 ps at FF in func, +19.1 ps at FF in shift and +38.2 ps at SS in shift.
+The clock-target script on cts.odb, with placement wires:
+
+=============================  =============
+target (SS / FF, ps)           cts-25
+=============================  =============
+clk_core insertion             553.2 / 343.7
+clk_core skew                  98.3 / 85.3
+clk_half insertion             491.3 / 297.5
+clk_quarter insertion          497.5 / 284.8
+core to half at the crossings  71.7 / 54.9
+core to quarter                32.1 / 22.3
+=============================  =============
+
+A timing session of our own at TT on cts.odb (func, placement wires, the
+kit's TT views) put the worst clock-pin slews at the two divider flops'
+clock pins (201.6 and 197.2 ps), at the tree's root buffer input (180.2 ps)
+and at the ingress registers on clk_half (up to 157.8 ps), against sign-off's
+60 ps at typical. The core root mux (u_clocks.u_core_mux.u_gate, an AO22x2)
+drives one net, core_clk, to six loads from x = 39 to 216 um: both divider
+flops, both divided root muxes, the tree's root buffer and a delay buffer.
+With the dividers at the centres of their sinks, that net spans the die and
+has no repeater, where the specification puts repeaters on the east trunk.
+This session is not a sign-off figure.
+
+Global route (grt-25)
+---------------------
+
+The stage took 439 s. No overflow on any layer (M2 51.9 %, M3 46.9 %, M4
+39.6 % used), 1,067,595 um of wire on 107,013 nets. Repair after global
+route left setup at +6 ps at SS on global-route estimates and added 91
+buffers for setup and 159 for hold. The database has 108,379 cells.
