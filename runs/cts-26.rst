@@ -44,3 +44,8 @@ The flow's repair at that stage reads the SDC that the tree stage wrote,
 whose port budgets name other reference registers than cts-25's; whether
 that explains it was not checked. The cause is not found yet, and the trial
 is not landed.
+
+A second global route of the trial, with the project's func SDC put in
+place of the written one, was stopped in its setup repair at -28.6 ps (505
+endpoints), before its hold repair, to keep memory free for run-25's
+detailed route. It decided nothing.

@@ -59,3 +59,11 @@ The stage took 439 s. No overflow on any layer (M2 51.9 %, M3 46.9 %, M4
 39.6 % used), 1,067,595 um of wire on 107,013 nets. Repair after global
 route left setup at +6 ps at SS on global-route estimates and added 91
 buffers for setup and 159 for hold. The database has 108,379 cells.
+
+Detailed route (route-25)
+-------------------------
+
+Started at 20:25 at 8 threads. The first pass took 48.6 minutes and left
+45,984 violations (route-23: 46 minutes, 44,306) with a peak of 36.0 GB; the
+second left 8,982 (8,780) and the third 7,010 (7,068). The run was still in
+its fourth pass when this record was written.

@@ -33,3 +33,7 @@ route-23,2026-12-23,af96e9d,detailed route of grt-22 (passes 0 to 3),,,,0,370,,1
 signoff-23,2026-12-23,1671542,final stage and whole sign-off on route-23,-75.7,-2863.0,-84.7,0,18,16695.6,102986
 cts-24,2026-12-23,c5f3361+,clock tree trial with divided roots at their sinks and cell padding (padding not landed),,,,,,,
 grt-24,2026-12-23,c5f3361+,global route of the trial (padding not landed; not routed further),-0.2,,,0,,,
+place-25,2026-12-23,5d17f47,placement repair of run-25 (padding 1 site; port buffers),-0.5,-0.5,,,,15014.5,90467
+cts-25,2026-12-23,5d17f47,clock tree of run-25 (shift hold to 20 ps),0.3,,-1.0,,,,
+grt-25,2026-12-23,5d17f47,global route of run-25,6.0,,,0,,,108379
+cts-26,2026-12-23,b04c18b+,clock tree trial with a root buffer and CTS_BUF_DISTANCE 60 (not landed),,,3.5,,,,

@@ -6,7 +6,7 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 ## State
 
-This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**: the last whole sign-off run ends in SIGNOFF OPEN, with routing, DRC, LVS, slack, IR drop, clock slew and electrical checks open in `signoff/pending`. The detailed router was stopped after its fourth pass with 370 violations, so that a routed database existed within one working session. The RTL is frozen at commit cce4547 (see below).
+This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**: the last whole sign-off run (signoff-23, on route-23) ends in SIGNOFF OPEN, with routing, DRC, LVS, slack, IR drop, clock slew and electrical checks open in `signoff/pending`. A second full run, run-25, was made from synthesis at 5d17f47 with cell padding, port buffers on the scan ports, the divided roots at the centres of their sinks, shift hold repaired to 20 ps and the router allowed up to pass 9; its placement, tree and global route are recorded in runs/run-25.rst, and its detailed route had not ended when this README was written. The hold ECO on the routed database is now part of `make final` (b04c18b). The RTL is frozen at commit cce4547 (see below).
 
 Figures: the routed rows come from route-23 (detailed route of grt-22 at af96e9d, final stage and `make signoff` at 1671542, with the clock-target script run again at the commit that fixed it, after its first run crashed on the extracted wires). The bench, coverage and mutant rows come from that sign-off run too. Earlier rows name their runs: place-22 and grt-22 at cce4547 and 2b69f14. Figures that rest on the macros' typical-only views (power, IR drop and the macros' timing at SS and FF) are estimates.
 
@@ -41,19 +41,21 @@ Closed:
 - The specification, interface and design review documents, with the minimum delay (8 samples), write-queue depth (97 words), reset lengths, restart rules and register map derived.
 - The bit-exact reference model with its own tests, the case generator and ten generated cases.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The bench, coverage, mutants, size check, equivalence, RTL match and gate-level simulation of the synthesized and the final netlist pass in sign-off.
-- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, and detailed routing stopped after pass 3.
+- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and a hold ECO on the routed wires.
 - The whole sign-off ran once on the routed design (`make signoff`), and the project's own scripts ran on it: scan shift, four-state reset, clock targets on extracted wires at SS and FF, SLVT share and the floorplan check.
 - CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- `make signoff` has not yet run from a clean checkout in one go. Its stages were made in turn in one build folder, from synthesis at cce4547 to the final stage at 1671542, and between grt-22 and the final stage the flow changed only in the router's pass limit and the picture's colors.
+- `make signoff` has not yet run from a clean checkout in one go. run-25 made every stage in one new build folder from synthesis at 5d17f47, at 8 threads; its detailed route takes about four hours, so the whole chain takes over five.
+- run-25's routing, its hold ECO and its sign-off had not finished when this README was written. Its global route had no overflow and +6 ps of setup at SS on global-route estimates, with 108,379 cells (grt-25).
+- The hold ECO (`make final`) ran only on the kit's gcd, where two sessions added 20 hold buffers and the touched nets routed with no violation. Sign-off times hold at TT as well, which no ECO session loads.
 - Routing, DRC and LVS: the router stopped after pass 3 with 370 violations, in the alignment region west of x = 100 um. More passes, or an ECO route of the marked regions, are next. Pass 3 removed 95 % of what pass 2 left, so the kit's full schedule is likely to converge, at about four hours for the first four passes.
-- Slack: setup -75.7 ps at SS into bank 1's write data, and hold misses at FF and TT in func and at every corner in shift, because hold was repaired on global-route estimates. The hold ECO on the routed database (`make eco`) is written and has not run.
-- IR drop 5.6 % against 3 % at the state macros on the south edge; the grid below M8 has not been sized for this load.
-- Clock slew at TT (128.5 ps against 60 ps) on 76 pins, 30 signal pins over the slew limit at SS, and 16 scan ports without a port buffer.
+- Slack (route-23): setup -75.7 ps at SS into bank 1's write data, and hold misses at FF and TT in func and at every corner in shift, because hold was repaired on global-route estimates.
+- IR drop 5.6 % against 3 % at the state macros on the south edge (route-23). That run counted the kit's placeholder clock-pin energy in the macros, 80.6 mW against the 24 mW that the specification gives; sign-off now reads copies of the macro views without power tables (`make macro-views`) and adds 2 mW a macro, and has not run on a layout since.
+- Clock slew at TT (128.5 ps against 60 ps) on 76 pins and 30 signal pins over the slew limit at SS (route-23). The core root mux, an AO22x2, drives the root net to both dividers across the die; the trial cts-26 put a buffer after it and a tree repeater every 60 um, which cut clk_core insertion at SS from 553 to 458 ps on placement wires, but its global-route repair stalled on one hold endpoint, and it is not landed. The 19 scan ports that had no buffer now get one (port_buffers.tcl).
 - The clock targets: clk_core insertion 561 ps at SS against 350 ps, skew 99 ps at SS and 85 ps at FF against 80 ps, clk_half insertion 609 ps and the core-to-half crossing 141 ps at SS. In route-23 the divide-by-2 sat beside the divide-by-4, about 140 um from the clk_half root mux, where the specification puts it in the west band. Each divided root mux is now placed at the centre of its sinks with its divider beside it (c5f3361, after route-23), which took the core-to-half crossing at placement wires from 68.7 to 55.1 ps at SS and from 68.3 to 38.5 ps at FF in the trial cts-24; it has not been routed yet. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root mux costs 99 ps (cts-20).
-- Cell padding for pin access was tried in cts-24 and grt-24 (no overflow, -0.2 ps of setup, about 1,100 more hold buffers at SS) and is not landed, because no detailed route has judged it.
+- Cell padding for pin access is landed (5d17f47) on the strength of grt-24 and grt-25 (no overflow). run-25's first pass left 45,984 violations and its second 8,982, against route-23's 44,306 and 8,780, so padding has not cut the router's work.
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000.
 - Mutant 107 (a bank-read condition stuck at 1 in the alignment) survives the bench. It only adds bank reads for passes that take fill samples, which no port shows, and it is not proved equivalent. Mutant 17 is now caught by an underrun in the last pass before a restart.
@@ -75,7 +77,8 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lint`, `make rtl-synth-check` | Verilator lint and a generic synthesis of the top |
 | `make synth`, `make floorplan`, `make place`, `make detail-place`, `make place-repair`, `make clock-tree`, `make global-route`, `make detail-route`, `make final` | the flow by stage, each saving a database under `build/flow/` |
-| `make eco` | hold repair at FF on the routed database, then the final stage again |
+| `make final` | the final stage on the routed database, then the hold ECO on its wires (func at FF, shift at FF and SS, each a session), one detailed route of the nets it touched, and the final stage again |
+| `make macro-views` | copies of the macros' Liberty views without their placeholder power tables, for sign-off's power and IR checks (every sign-off target makes them) |
 | `make scan-shift`, `make four-state`, `make clock-targets`, `make slvt-share` | the own checks on their own (give `SCAN_NETLIST` or `CLOCK_DB`) |
 
 ## Layout of the repository
