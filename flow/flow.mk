@@ -131,9 +131,9 @@ $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl
 
 # The detailed router stops after pass ROUTE_LAST_PASS (numbered from 0), violations or not, or
 # earlier once none are left. On route-23 the first four passes took 46, 69, 67 and about 40
-# minutes at 8 threads and left 44,306, 8,780, 7,068 and 370 violations. Later passes rework
-# the regions around the violations left, so six more are expected to cost less than one of the
-# first; this is not yet measured. The kit's 64 would not end within a working session if the count stalled. The
+# minutes at 8 threads and left 44,306, 8,780, 7,068 and 370 violations. On route-25 the fifth
+# pass took 18 minutes and left 83, and the sixth took over 21, so the later passes cost a
+# quarter to a half of the first each; six of them add about two hours. The kit's 64 would not end within a working session if the count stalled. The
 # violations left are sign-off's routing and DRC misses.
 ROUTE_LAST_PASS ?= 9
 

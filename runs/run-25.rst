@@ -65,5 +65,7 @@ Detailed route (route-25)
 
 Started at 20:25 at 8 threads. The first pass took 48.6 minutes and left
 45,984 violations (route-23: 46 minutes, 44,306) with a peak of 36.0 GB; the
-second left 8,982 (8,780) and the third 7,010 (7,068). The run was still in
-its fourth pass when this record was written.
+second left 8,982 (8,780) and the third 7,010 (7,068). The fourth took 47.7
+minutes and left 463 (370), the fifth 18.1 minutes and left 83, and the
+sixth, a pass over the guide tiles, had taken 21 minutes at 80 % with 47
+left when this record was written. The peak so far is 40.2 GB.
