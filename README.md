@@ -6,7 +6,7 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 ## State
 
-This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**: the last whole sign-off run (signoff-23, on route-23) ends in SIGNOFF OPEN, with routing, DRC, LVS, slack, IR drop, clock slew and electrical checks open in `signoff/pending`. A second full run, run-25, was made from synthesis at 5d17f47 with cell padding, port buffers on the scan ports, the divided roots at the centres of their sinks, shift hold repaired to 20 ps and the router allowed up to pass 9; its placement, tree and global route are recorded in runs/run-25.rst. Its detailed route was in its seventh pass, with 29 violations left after the sixth, when this README was written, so run-25 has no routed database, ECO or sign-off yet. The hold ECO on the routed database is now part of `make final` (b04c18b). The RTL is frozen at commit cce4547 (see below).
+This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**: the last whole sign-off run (signoff-23, on route-23) ends in SIGNOFF OPEN, with routing, DRC, LVS, slack, IR drop, clock slew and electrical checks open in `signoff/pending`. A second full run, run-25, was made from synthesis at 5d17f47 with cell padding, port buffers on the scan ports, the divided roots at the centres of their sinks, shift hold repaired to 20 ps and the router allowed up to pass 9; its placement, tree and global route are recorded in runs/run-25.rst. Its detailed route was in its ninth pass, with 7 violations left after the eighth, when this README was written, so run-25 has no routed database, ECO or sign-off yet. The hold ECO on the routed database is now part of `make final` (b04c18b). The RTL is frozen at commit cce4547 (see below).
 
 Figures: the routed rows come from route-23 (detailed route of grt-22 at af96e9d, final stage and `make signoff` at 1671542, with the clock-target script run again at the commit that fixed it, after its first run crashed on the extracted wires). The bench, coverage and mutant rows come from that sign-off run too. Earlier rows name their runs: place-22 and grt-22 at cce4547 and 2b69f14. Figures that rest on the macros' typical-only views (power, IR drop and the macros' timing at SS and FF) are estimates.
 
@@ -48,7 +48,7 @@ Closed:
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
 - `make signoff` has not yet run from a clean checkout in one go. run-25 made every stage in one new build folder from synthesis at 5d17f47, at 8 threads; its detailed route takes about four hours, so the whole chain takes over five.
-- run-25's routing, its hold ECO and its sign-off had not finished when this README was written. Its global route had no overflow and +6 ps of setup at SS on global-route estimates, with 108,379 cells (grt-25). Its router passes left 45,984, 8,982, 7,010, 463, 83 and 29 violations, and from the fourth pass on each took 18 to 48 minutes, so the ten passes that `ROUTE_LAST_PASS = 9` allows take about six hours at 8 threads.
+- run-25's routing, its hold ECO and its sign-off had not finished when this README was written. Its global route had no overflow and +6 ps of setup at SS on global-route estimates, with 108,379 cells (grt-25). Its router passes left 45,984, 8,982, 7,010, 463, 83, 29, 7 and 7 violations, and from the fourth pass on each took 16 to 48 minutes, so the ten passes that `ROUTE_LAST_PASS = 9` allows take about six and a half hours at 8 threads. A route that ends within a working session needs fewer violations at pin access from the start, or an ECO route of the last few marked regions.
 - The hold ECO (`make final`) ran only on the kit's gcd, where two sessions added 20 hold buffers and the touched nets routed with no violation. Sign-off times hold at TT as well, which no ECO session loads.
 - Routing, DRC and LVS: the router stopped after pass 3 with 370 violations, in the alignment region west of x = 100 um. More passes, or an ECO route of the marked regions, are next. Pass 3 removed 95 % of what pass 2 left, so the kit's full schedule is likely to converge, at about four hours for the first four passes.
 - Slack (route-23): setup -75.7 ps at SS into bank 1's write data, and hold misses at FF and TT in func and at every corner in shift, because hold was repaired on global-route estimates.
