@@ -63,13 +63,22 @@ buffers for setup and 159 for hold. The database has 108,379 cells.
 Detailed route (route-25)
 -------------------------
 
-Started at 20:25 at 8 threads. The first pass took 48.6 minutes and left
-45,984 violations (route-23: 46 minutes, 44,306) with a peak of 36.0 GB; the
-second left 8,982 (8,780) and the third 7,010 (7,068). The fourth took 47.7
-minutes and left 463 (370), the fifth 18.1 minutes and left 83, and the
-sixth, a pass over the guide tiles, about 26 minutes and left 29. The
-seventh took about 16 minutes and left 7, the eighth about 16 minutes and
-left 7 again, and the ninth, a pass over stubborn tiles, had run 23 minutes
-to 40 % with 7 left when this record was written, at 02:15 the next day. The
+Started at 20:25 at 8 threads. The passes, from the router's log:
+
+======  ========  ==========  ==========================
+pass    minutes   violations  route-23 (minutes, left)
+======  ========  ==========  ==========================
+0       48.6      45,984      46, 44,306
+1       82.5      8,982       69, 8,780
+2       79.1      7,010       67, 7,068
+3       47.7      463         about 40, 370
+4       18.1      83
+5       25.7      29
+6       14.5      7
+7       9.3       7
+======  ========  ==========  ==========================
+
+The ninth pass, over stubborn tiles, had run 23 minutes to 40 % with 7
+violations left when this record was written, at 02:15 the next day. The
 peak was 40.2 GB. The session ended before the route did, so run-25 has no
 routed database, ECO or sign-off.

@@ -48,7 +48,7 @@ Closed:
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
 - `make signoff` has not yet run from a clean checkout in one go. run-25 made every stage in one new build folder from synthesis at 5d17f47, at 8 threads; its detailed route takes about four hours, so the whole chain takes over five.
-- run-25's routing, its hold ECO and its sign-off had not finished when this README was written. Its global route had no overflow and +6 ps of setup at SS on global-route estimates, with 108,379 cells (grt-25). Its router passes left 45,984, 8,982, 7,010, 463, 83, 29, 7 and 7 violations, and from the fourth pass on each took 16 to 48 minutes, so the ten passes that `ROUTE_LAST_PASS = 9` allows take about six and a half hours at 8 threads. A route that ends within a working session needs fewer violations at pin access from the start, or an ECO route of the last few marked regions.
+- run-25's routing, its hold ECO and its sign-off had not finished when this README was written. Its global route had no overflow and +6 ps of setup at SS on global-route estimates, with 108,379 cells (grt-25). Its router passes left 45,984, 8,982, 7,010, 463, 83, 29, 7 and 7 violations, and from the fourth pass on each took 9 to 48 minutes, so the ten passes that `ROUTE_LAST_PASS = 9` allows take about six and a half hours at 8 threads. A route that ends within a working session needs fewer violations at pin access from the start, or an ECO route of the last few marked regions.
 - The hold ECO (`make final`) ran only on the kit's gcd, where two sessions added 20 hold buffers and the touched nets routed with no violation. Sign-off times hold at TT as well, which no ECO session loads.
 - Routing, DRC and LVS: the router stopped after pass 3 with 370 violations, in the alignment region west of x = 100 um. More passes, or an ECO route of the marked regions, are next. Pass 3 removed 95 % of what pass 2 left, so the kit's full schedule is likely to converge, at about four hours for the first four passes.
 - Slack (route-23): setup -75.7 ps at SS into bank 1's write data, and hold misses at FF and TT in func and at every corner in shift, because hold was repaired on global-route estimates.
