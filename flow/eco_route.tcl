@@ -47,9 +47,75 @@ foreach net [$block getNets] {
   incr nets
 }
 puts "eco route: $nets nets to route"
+
+# The router works on the marked regions of the whole block, the violations that the main route
+# left among them, so its passes are capped as the main route's are (ECO_ROUTE_LAST_PASS,
+# numbered from 0).
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_LAST_PASS)
+}
 if { $nets > 0 } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  if { [catch eco_detailed_route message] } {
+    # A new cell can take the access points of a neighbour's pin whose net keeps its wires, and
+    # the router then stops (DRT-1231 is the one known case). Every net of a cell within 2 um of
+    # a net to route loses its wires too, and the route runs once more; a second stop ends the
+    # stage.
+    puts "eco route: the router stopped: $message"
+    set halo [expr { 2 * [$block getDbUnitsPerMicron] }]
+    set bin [expr { 10 * [$block getDbUnitsPerMicron] }]
+    set zones [dict create]
+    foreach net [$block getNets] {
+      if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set zone [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+          [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+        for {set bx [expr { [lindex $zone 0] / $bin - 1 }]} {$bx <= [lindex $zone 2] / $bin} {incr bx} {
+          for {set by [expr { [lindex $zone 1] / $bin - 1 }]} {$by <= [lindex $zone 3] / $bin} {incr by} {
+            dict lappend zones "$bx,$by" $zone
+          }
+        }
+      }
+    }
+    # Zones are filed under every bin they reach and the one below, and a cell under the bin of
+    # its lower left corner, so that a cell reaching into a zone from below or from the left is
+    # found.
+    set near [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set key "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]"
+      if { ![dict exists $zones $key] } {
+        continue
+      }
+      foreach zone [dict get $zones $key] {
+        lassign $zone x0 y0 x1 y1
+        if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set other [$iterm getNet]
+          if { $other ne "NULL" && [$other getSigType] in {SIGNAL CLOCK} } {
+            dict set near [$other getName] $other
+          }
+        }
+        break
+      }
+    }
+    set destroyed 0
+    dict for {name net} $near {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "eco route: wires taken off $destroyed neighbouring nets, routing again"
+    eco_detailed_route
+  }
 }
 remove_fillers
 filler_placement $::env(FILL_CELLS)

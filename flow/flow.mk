@@ -165,6 +165,9 @@ $(FLOW_WORK)/final_pre_eco.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
 # in one detailed route, and the final stage runs again. Sign-off times hold at TT as well, which
 # no session loads; on route-23 every TT miss was smaller than the FF or SS miss of its mode.
 ECO_HOLD_MARGIN ?= 10
+# The ECO's detailed route also works on the violations that the main route left, and its
+# passes are capped for the same reason as the main route's.
+ECO_ROUTE_LAST_PASS ?= 3
 FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_SPEF=$(abspath $(FLOW_WORK))/final_pre_eco.spef
 
@@ -179,6 +182,7 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_rou
 	$(FLOW_ECO) CORNER=WC ECO_MODE=shift ECO_INPUT=5_6_eco_shift_fast ECO_OUTPUT=5_7_eco_shift_slow \
 	  RUN_LOG_NAME_STEM=5_7_eco_shift_slow && \
 	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT=5_7_eco_shift_slow \
+	  ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) \
 	  ECO_OUTPUT=5_8_eco_route RUN_LOG_NAME_STEM=5_8_eco_route && \
 	cp $(FLOW_RESULTS)/5_8_eco_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(FLOW_FINAL) && \
