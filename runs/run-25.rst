@@ -82,3 +82,55 @@ The ninth pass, over stubborn tiles, had run 23 minutes to 40 % with 7
 violations left when this record was written, at 02:15 the next day. The
 peak was 40.2 GB. The session ended before the route did, so run-25 has no
 routed database, ECO or sign-off.
+
+Detailed route again (route-27)
+-------------------------------
+
+The next session found grt-25 and the earlier stages in the build folder, with
+their inputs unchanged, and routed grt-25 again at 12 threads with the passes
+capped at 5 (``make detail-route THREADS=12 ROUTE_LAST_PASS=5``, at 98fe24a's
+parent; the stage's inputs are those of 5d17f47). Every pass left the same
+count as in route-25, so the router's result did not depend on the thread
+count here:
+
+======  ========  ==========  ===================
+pass    minutes   violations  route-25 (minutes)
+======  ========  ==========  ===================
+0       37.4      45,984      48.6
+1       65.9      8,982       82.5
+2       58.8      7,010       79.1
+3       39.4      463         47.7
+4       14.7      83          18.1
+5       30.9      29          25.7
+======  ========  ==========  ===================
+
+Twelve threads took the first three passes 1.2 to 1.35 times faster than
+eight; the later passes work on a few tiles and gain nothing. The stage took
+14,928 s with fill, the peak was 42.5 GB, and the route has 873,042 um of
+wire and 1,286,913 vias. The 29 violations left: metal spacing 13 (M1 2, M2
+2, M3 7, M4 1, M6 1), recheck 10 (M2 7, M3 3), shorts 5 (M2 2, M3 2, M4 1)
+and one V4 cut spacing.
+
+Hold ECO on route-27 (stopped)
+------------------------------
+
+``make final THREADS=12`` ran the final stage on route-27 (331 s) and then
+the hold ECO. The func session at FF, on the final stage's SPEF, began at
+-23.1 ps on 4,094 endpoints below its 10 ps margin (sign-off's figure on the
+same database was -23.1 ps too). repair_timing then stalled for about 3,500
+iterations at -1.9 ps on one endpoint,
+u_align.u_write_queue.g_entry[50].data_q[9]/SI, adding a buffer an
+iteration, and ended at +10 ps after 284 s with 4,305 new cells (+1.4 % of
+area) and 8,520 nets without wires. A likely cause: a net that a new buffer
+splits keeps its SPEF figures and the new net has none, so the session does
+not see what each buffer adds; this was not checked further. The shift
+session at FF began at -38.5 ps and added 7 cells; the one at SS began at
++31.7 ps and added none.
+
+The ECO route of the 8,533 nets reran the router's first pass over the whole
+block: 50 % after 24.8 minutes with 3,688 violations, at 37.2 GB. At that
+pace the route, the final stage and sign-off would not have ended within the
+session, so the route was stopped at 07:48 and sign-off ran on route-27's
+final stage without the ECO (signoff-27). The ECO needs a repair that sees
+its own buffers' wires, and far fewer buffers, before it can serve a block of
+this size.
