@@ -159,32 +159,36 @@ $(FLOW_WORK)/final_pre_eco.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
 	echo "flow: final stage took $$(( $$(date +%s) - start )) s"
 
-# Hold ECO on the routed database
-# Hold is repaired on the routed wires in func at FF and in shift at FF and at SS, a session each,
-# every session with the cells before it locked. The nets that the new cells touch are then routed
-# in one detailed route, and the final stage runs again. Sign-off times hold at TT as well, which
-# no session loads; on route-23 every TT miss was smaller than the FF or SS miss of its mode.
-ECO_HOLD_MARGIN ?= 10
+# ECO on the routed database
+# Sign-off times the routed database (its slack check alone), flow/eco_plan.py turns that into a
+# hold plan, and one session at SS in func splits the nets that break the slew limit, sizes cells
+# for setup and puts in the planned hold buffers (flow/eco.tcl). The nets that the new cells touch
+# and the nets in the main route's violations are then routed in one detailed route, and the
+# final stage runs again. Hold is planned at every corner of both modes with 2 ps to spare
+# (ECO_HOLD_MARGIN): sign-off's hold uncertainty is on top of it.
+ECO_HOLD_MARGIN ?= 2
+ECO_SETUP_MARGIN ?= 10
 # The ECO's detailed route also works on the violations that the main route left, and its
 # passes are capped for the same reason as the main route's.
 ECO_ROUTE_LAST_PASS ?= 3
-FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_SPEF=$(abspath $(FLOW_WORK))/final_pre_eco.spef
+ECO_TIMING = $(FLOW_WORK)/eco_timing
+FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNER=WC \
+	ECO_SPEF=$(abspath $(FLOW_WORK))/final_pre_eco.spef ECO_HOLD_PLAN=$(abspath $(FLOW_WORK))/eco_hold_plan.txt \
+	ECO_ROUTE_DRC=$(abspath $(FLOW_WORK))/route_drc.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SPLIT_FANOUT=8 ECO_SPLIT_GROUP=12 ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_L ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_route.tcl
-	@echo "flow: hold ECO on the routed database"
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_plan.py flow/eco_route.tcl $(MACRO_VIEWS)
+	@echo "flow: ECO on the routed database"
 	@start=$$(date +%s); \
+	signoff run $(SIGNOFF_CONFIG) --only slack -D build=$(BUILD) -j $(THREADS) --out $(ECO_TIMING); \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) python3 flow/eco_plan.py $(ECO_TIMING)/timing $(FLOW_WORK)/eco_hold_plan.txt && \
 	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb && \
-	$(FLOW_ECO) CORNER=BC ECO_MODE=func ECO_INPUT=5_4_pre_eco ECO_OUTPUT=5_5_eco_func_fast \
-	  RUN_LOG_NAME_STEM=5_5_eco_func_fast && \
-	$(FLOW_ECO) CORNER=BC ECO_MODE=shift ECO_INPUT=5_5_eco_func_fast ECO_OUTPUT=5_6_eco_shift_fast \
-	  RUN_LOG_NAME_STEM=5_6_eco_shift_fast && \
-	$(FLOW_ECO) CORNER=WC ECO_MODE=shift ECO_INPUT=5_6_eco_shift_fast ECO_OUTPUT=5_7_eco_shift_slow \
-	  RUN_LOG_NAME_STEM=5_7_eco_shift_slow && \
-	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT=5_7_eco_shift_slow \
+	cp $(FLOW_WORK)/reports/asap7/agadez_sdm/base/5_route_drc.rpt $(FLOW_WORK)/route_drc.rpt && \
+	$(FLOW_ECO) ECO_INPUT=5_4_pre_eco ECO_OUTPUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco && \
+	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT=5_5_eco \
 	  ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) \
 	  ECO_OUTPUT=5_8_eco_route RUN_LOG_NAME_STEM=5_8_eco_route && \
 	cp $(FLOW_RESULTS)/5_8_eco_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(FLOW_FINAL) && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
-	echo "flow: hold ECO and final stage took $$(( $$(date +%s) - start )) s"
+	echo "flow: ECO and final stage took $$(( $$(date +%s) - start )) s"
