@@ -43,7 +43,6 @@ proc eco_guide { net box } {
 }
 
 set nets 0
-set eco_boxes {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" } {
     continue
@@ -52,130 +51,92 @@ foreach net [$block getNets] {
   if { $box eq {} } {
     continue
   }
-  lappend eco_boxes $box
   eco_guide $net $box
   incr nets
 }
 puts "eco route: $nets nets to route"
 
-# Every routed net whose pins' box reaches a 2 um bin that the box of a net to route (widened by
-# 2 um) reaches keeps its guides, so that the router may rip it up where the two meet; every
-# other routed net loses its guides and is then left as it is, so that the router's passes work
-# only where something changed. On the kit's gcd,
-# with the guides taken off every routed net, 30 rerouted nets kept 4 violations through pass 3;
-# with the guides kept on the nets near them, pass 3 ended with none.
-set bin [expr { 2 * [$block getDbUnitsPerMicron] }]
-set marked [dict create]
-foreach box $eco_boxes {
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr { ($x0 - $margin) / $bin }]} {$bx <= ($x1 + $margin) / $bin} {incr bx} {
-    for {set by [expr { ($y0 - $margin) / $bin }]} {$by <= ($y1 + $margin) / $bin} {incr by} {
-      dict set marked "$bx,$by" 1
-    }
-  }
-}
-set kept 0
+# Every routed net loses its guides, so that the router keeps its wires as they are and works only
+# on the nets without wires. With guides kept on the routed nets near the changed ones (over
+# 51,000 on route-27), the router rerouted those too, read thousands of violations in its first
+# pass, and stopped on a kept net's pin that its access analysis, run with every wire in place,
+# left without an access point (DRT-1231). The cost: a violation between a new wire and a kept
+# one can only be mended on the new side; on the kit's gcd, 30 nets rerouted so kept 4 violations
+# through pass 3 that guides on their neighbours had cleared.
 set cleared 0
 foreach net [$block getNets] {
-  if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" } {
-    continue
-  }
-  set near 0
-  set box [eco_pins_box $net]
-  if { $box ne {} } {
-    lassign $box x0 y0 x1 y1
-    for {set bx [expr { $x0 / $bin }]} {!$near && $bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin} {incr by} {
-        if { [dict exists $marked "$bx,$by"] } {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-  if { $near } {
-    incr kept
-  } else {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
     $net clearGuides
     incr cleared
   }
 }
-puts "eco route: $kept routed nets near them keep their guides, $cleared lose them"
+puts "eco route: $cleared routed nets keep their wires and lose their guides"
 
-# The router works on the marked regions of the whole block, the violations that the main route
-# left among them, so its passes are capped as the main route's are (ECO_ROUTE_LAST_PASS,
-# numbered from 0).
+# The router's passes are capped as the main route's are (ECO_ROUTE_LAST_PASS, numbered from 0).
+# If it stops on a pin without an access point (DRT-1231), the nets of every cell within 1 um of
+# that pin's cell lose their wires and get guides, and the route runs again, at most
+# ECO_ROUTE_RETRIES more times. Any other stop ends the stage.
 proc eco_detailed_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(ECO_ROUTE_LAST_PASS)
 }
+proc eco_free_around { names } {
+  set halo [expr { [$::block getDbUnitsPerMicron] }]
+  set zones {}
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if { $inst eq "NULL" } {
+      error "eco route: the router names cell $name, which is not in the design"
+    }
+    set box [$inst getBBox]
+    lappend zones [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+      [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
+  }
+  set freed [dict create]
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    foreach zone $zones {
+      lassign $zone x0 y0 x1 y1
+      if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" } {
+          dict set freed [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+  dict for {name net} $freed {
+    odb::dbWire_destroy [$net getWire]
+    set box [eco_pins_box $net]
+    if { $box ne {} } {
+      eco_guide $net $box
+    }
+  }
+  return [dict size $freed]
+}
 if { $nets > 0 } {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  if { [catch eco_detailed_route message] } {
-    # A new cell can take the access points of a neighbour's pin whose net keeps its wires, and
-    # the router then stops (DRT-1231 is the one known case). Every net of a cell within 2 um of
-    # a net to route loses its wires too, and the route runs once more; a second stop ends the
-    # stage.
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch eco_detailed_route message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
     puts "eco route: the router stopped: $message"
-    if { ![string match *DRT-* $message] } {
-      error "eco route: not a router message: $message"
+    set cells {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend cells [string range $pin 0 [expr { [string last / $pin] - 1 }]]
     }
-    set halo [expr { 2 * [$block getDbUnitsPerMicron] }]
-    set bin [expr { 10 * [$block getDbUnitsPerMicron] }]
-    set zones [dict create]
-    foreach net [$block getNets] {
-      if { [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" } {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        set zone [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
-          [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]]
-        for {set bx [expr { [lindex $zone 0] / $bin - 1 }]} {$bx <= [lindex $zone 2] / $bin} {incr bx} {
-          for {set by [expr { [lindex $zone 1] / $bin - 1 }]} {$by <= [lindex $zone 3] / $bin} {incr by} {
-            dict lappend zones "$bx,$by" $zone
-          }
-        }
-      }
+    if { [llength $cells] == 0 || $attempt >= $::env(ECO_ROUTE_RETRIES) } {
+      error "eco route: the router stopped ($message), and no retry is left for it"
     }
-    # Zones are filed under every bin they reach and the one below, and a cell under the bin of
-    # its lower left corner, so that a cell reaching into a zone from below or from the left is
-    # found.
-    set near [dict create]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      set key "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]"
-      if { ![dict exists $zones $key] } {
-        continue
-      }
-      foreach zone [dict get $zones $key] {
-        lassign $zone x0 y0 x1 y1
-        if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 } {
-          continue
-        }
-        foreach iterm [$inst getITerms] {
-          set other [$iterm getNet]
-          if { $other ne "NULL" && [$other getSigType] in {SIGNAL CLOCK} } {
-            dict set near [$other getName] $other
-          }
-        }
-        break
-      }
-    }
-    set destroyed 0
-    dict for {name net} $near {
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-        set box [eco_pins_box $net]
-        if { $box ne {} } {
-          eco_guide $net $box
-        }
-        incr destroyed
-      }
-    }
-    puts "eco route: wires taken off $destroyed neighbouring nets, routing again"
-    eco_detailed_route
+    puts "eco route: [eco_free_around $cells] nets around [join $cells {, }] lose their wires;\
+      routing again"
   }
 }
 remove_fillers

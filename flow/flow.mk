@@ -186,7 +186,7 @@ $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_pla
 	cp $(FLOW_WORK)/reports/asap7/agadez_sdm/base/5_route_drc.rpt $(FLOW_WORK)/route_drc.rpt && \
 	$(FLOW_ECO) ECO_INPUT=5_4_pre_eco ECO_OUTPUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco && \
 	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT=5_5_eco \
-	  ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) \
+	  ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) ECO_ROUTE_RETRIES=3 \
 	  ECO_OUTPUT=5_8_eco_route RUN_LOG_NAME_STEM=5_8_eco_route && \
 	cp $(FLOW_RESULTS)/5_8_eco_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(FLOW_FINAL) && \
