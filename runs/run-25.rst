@@ -134,3 +134,46 @@ session, so the route was stopped at 07:48 and sign-off ran on route-27's
 final stage without the ECO (signoff-27). The ECO needs a repair that sees
 its own buffers' wires, and far fewer buffers, before it can serve a block of
 this size.
+
+ECO planned from sign-off's timing (eco-28)
+-------------------------------------------
+
+The hold repair moved out of the flow's sessions. ``signoff run --only slack``
+on route-27's final stage took 7.3 minutes at 4 cores and gave the same slack
+figures as signoff-27. flow/eco_plan.py read its six sta.tsv files: 410 pins
+miss hold somewhere and 605 are below 2 ps; at the least delay of a BUFx2
+per corner (10 ps FF, 13 TT, 19 SS) they take 686 buffers, and no pin's setup
+slack at SS or TT (at 45 and 28 ps a buffer, 30 ps kept) bounded its chain.
+
+One session at SS in func, on the final stage's SPEF (flow/eco.tcl, under
+two minutes at 8 threads):
+
+==========================  ========  =========  ==========  ===============
+step                        WNS (ps)  TNS (ps)   hold (ps)   pins over a
+                                                             limit
+==========================  ========  =========  ==========  ===============
+before                      -126.3    -13,990.7  -5.5        66
+split 7 nets, 33 buffers    -78.9     -2,870.0   -5.5        1
+sizing (309: 96 up, 213     +10.3     0          -5.5        1
+Vt, 8 pin swaps)
+686 hold buffers            +10.3     0          +11.0       1
+==========================  ========  =========  ==========  ===============
+
+These session figures see the new nets without wires, so they are better
+than sign-off will read. The nets split were the write queue's forward flag
+(net11669, 55 loads in 8 groups, the start of 287 of the 296 setup misses)
+and six others of 16 to 62 loads. The first try failed in placement: the
+resized cells had been locked with the others and 13 of them overlapped a
+neighbour (DPL-0033); only cells of unchanged size are locked now. The ECO
+added 719 cells, resized 242 and left 1,950 nets without wires, 21 of them
+from the main route's violations.
+
+The first ECO route kept the guides of every routed net whose pins' box
+shared a 2 um bin with a changed net: 51,298 nets. Its first pass rerouted
+them too: 13,023 violations at 60 %, 41.8 GB, and at 70 % (33 minutes) it
+stopped on DRT-1231 at u_align.u_write_queue.g_entry[63].data_q[24]/SE, the
+same pin as in the stopped ECO before, whose net was one of the kept ones.
+The fallback then took the wires off the 40,602 nets of cells near the
+changed nets, and the rerun read 107,031 violations at 30 % of its first
+pass, so it was stopped. The second ECO route keeps the wires and drops the
+guides of every routed net, so that only the 1,950 changed nets are routed.
