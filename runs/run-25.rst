@@ -177,3 +177,14 @@ The fallback then took the wires off the 40,602 nets of cells near the
 changed nets, and the rerun read 107,031 violations at 30 % of its first
 pass, so it was stopped. The second ECO route keeps the wires and drops the
 guides of every routed net, so that only the 1,950 changed nets are routed.
+
+The second ECO route was no better. With guides on the 1,950 changed nets
+alone, its first pass still took the pace of a full pass (10 % after 6.9
+minutes, 30 % after 12.0, at 36.1 GB) and read 7,179 violations at 30 %,
+about as many as the first. A likely cause, not checked: the 719 new cells
+and the 242 resized ones sit under wires of nets that are now held fixed, so
+the router cannot mend those meetings by moving the other net. It was stopped
+at 14:56 so that the checks of this commit could run; the ECO at this size
+stays open. Two ways out, neither tried: put the new cells only where no
+fixed wire crosses their pins, or route the whole block again from a global
+route of the changed placement (about four hours at 12 threads, route-27).
