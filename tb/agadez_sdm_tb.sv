@@ -258,6 +258,9 @@ module agadez_sdm_tb
     finished = 1;
     $display("[edge %0d] end of %s: %0d words checked, %0d bus transfers", core_edge, test,
              u_framer.words_checked, u_ahb.transfers);
+    if (bank_check_bound) begin
+      $display("bank reads: %0d checked, %0d fill passes seen", bank_reads_checked, fill_passes_checked);
+    end
     if (core_accesses > 0) begin
       $display("core register accesses took %0d to %0d core edges", core_access_edges_min,
                core_access_edges_max);

@@ -75,6 +75,11 @@ package sdm_tb_pkg;
   longint window_stop;
   longint window_samples;
 
+  // bank read check, when make bench binds it into the alignment
+  bit bank_check_bound;
+  longint bank_reads_checked;
+  longint fill_passes_checked;
+
   int errors;
   int error_limit = 20;
 

@@ -6,7 +6,7 @@ BENCH_PERIOD_NS ?= 0.94118
 BENCH_TESTS ?= workload swaps trim_edges overload resets sync_traffic egress_burst latency restart_trim ahb_errors
 BENCH_RTL ?= $(wildcard macros/*.sv) $(wildcard rtl/*.sv)
 BENCH_SOURCES := tb/sdm_tb_pkg.sv tb/sdm_tb_ahb_master.sv tb/sdm_tb_channelizer.sv tb/sdm_tb_framer.sv \
-	tb/agadez_sdm_tb.sv tb/kit_cells.sv
+	tb/agadez_sdm_tb.sv tb/sdm_tb_bank_reads.sv tb/kit_cells.sv
 BENCH_CASES := $(patsubst %,tests/cases/%.hex,$(BENCH_TESTS))
 
 .PHONY: bench bench-build model-test cases

@@ -58,7 +58,7 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 - Utilization at routing is 60.02 %, just over the floorplan check's 48 to 60 % band (the check fails on it).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000.
-- Mutant 107 (a bank-read condition stuck at 1 in the alignment) survives the bench. It only adds bank reads for passes that take fill samples, which no port shows, and it is not proved equivalent. Mutant 17 is now caught by an underrun in the last pass before a restart.
+- Mutant 107 (a bank-read condition stuck at 1 in the alignment) only adds bank reads for passes that take fill samples, which no port shows, and it is not proved equivalent. `make bench` binds a check into the alignment (`tb/sdm_tb_bank_reads.sv`) that numbers each stream's passes from its restart and trim. It fails on a bank read in any pass but a live one at the first sample of a word, and on a missing or misaddressed read. With the mutant applied by hand to a copy of the RTL, every one of the ten runs fails on it. Sign-off builds its bench from `design.json` and simulates a flattened netlist, where no check can be bound, so its mutant check still counts 107 as a survivor (100 % over all modules, 95 % in control logic, run on this change). Mutant 17 is now caught by an underrun in the last pass before a restart.
 
 ## RTL freeze
 
