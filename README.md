@@ -44,7 +44,7 @@ Closed:
 - Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and an ECO on the routed wires that sign-off's own timing plans (hold), with slew splits and setup sizing in one session.
 - The whole sign-off ran once on the routed design (`make signoff`), and the project's own scripts ran on it: scan shift, four-state reset, clock targets on extracted wires at SS and FF, SLVT share and the floorplan check.
 - Static IR drop within 3 % on the routed design: 2.52 % (estimate) with each macro at 2 mW from `make macro-views` (signoff-27), against 5.6 % in signoff-23, which had counted the kit's placeholder macro energy.
-- CI: `make check` runs sign-off lock, design, bench and coverage, then mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
+- CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench` (the bench with the bound bank-read check), mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
