@@ -6,9 +6,8 @@
 #   2. setup is repaired by sizing cells alone (no buffers, no cloning, no buffer removal);
 #   3. hold is repaired from a plan (flow/eco_plan.py) that sign-off's own timing of the routed
 #      database gave: each planned register or macro data pin gets its chain of delay buffers.
-# The new and resized cells are then placed with every other cell locked, and the wires come off
-# every net that a new or resized cell touches and every net in the main route's violations.
-# flow/eco_route.tcl then routes those nets.
+# The new and resized cells are then placed with every other cell locked, and the whole block is
+# routed again (flow/eco_strip.tcl and the flow's ECO route).
 #
 # Hold is planned from sign-off's timing and not repaired in this session, because sign-off
 # times each mode and corner on its own extraction, input ports with their budgets from the mean
@@ -195,58 +194,17 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Take the wires off every net that a new or resized cell touches
-set touched [dict create]
+# Count the new and resized cells
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $existing $name] } {
-    if { [lindex [dict get $existing $name] 1] eq [[$inst getMaster] getName] } {
-      continue
-    }
-    incr resized
-  } else {
+  if { ![dict exists $existing $name] } {
     incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-      dict set touched [$net getName] $net
-    }
+  } elseif { [lindex [dict get $existing $name] 1] ne [[$inst getMaster] getName] } {
+    incr resized
   }
 }
-
-# and off every signal net in the main route's violations, so that they are routed again
-set violating 0
-set file [open $::env(ECO_ROUTE_DRC)]
-foreach line [split [read $file] \n] {
-  if { ![string match *srcs:* $line] } {
-    continue
-  }
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if { $net eq "NULL" } {
-      error "eco: the route's violation names net $name, which is not in the design"
-    }
-    if { [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched [$net getName]] } {
-      dict set touched [$net getName] $net
-      incr violating
-    }
-  }
-}
-close $file
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $added cells added, $resized resized, [dict size $touched] nets left for routing\
-  ($violating of them from the route's violations)"
+puts "eco: $added cells added, $resized resized"
 connect_supplies
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

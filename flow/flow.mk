@@ -162,33 +162,42 @@ $(FLOW_WORK)/final_pre_eco.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
 # ECO on the routed database
 # Sign-off times the routed database (its slack check alone), flow/eco_plan.py turns that into a
 # hold plan, and one session at SS in func splits the nets that break the slew limit, sizes cells
-# for setup and puts in the planned hold buffers (flow/eco.tcl). The nets that the new cells touch
-# and the nets in the main route's violations are then routed in one detailed route, and the
-# final stage runs again. Hold is planned at every corner of both modes with 2 ps to spare
+# for setup and puts in the planned hold buffers (flow/eco.tcl). The changed placement is then
+# routed again from a new global route, in a flow variant of its own, and the final stage runs
+# on that route. Hold is planned at every corner of both modes with 2 ps to spare
 # (ECO_HOLD_MARGIN): sign-off's hold uncertainty is on top of it.
 ECO_HOLD_MARGIN ?= 2
 ECO_SETUP_MARGIN ?= 10
-# The ECO's detailed route also works on the violations that the main route left, and its
-# passes are capped for the same reason as the main route's.
-ECO_ROUTE_LAST_PASS ?= 3
 ECO_TIMING = $(FLOW_WORK)/eco_timing
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/agadez_sdm/eco
 FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNER=WC \
 	ECO_SPEF=$(abspath $(FLOW_WORK))/final_pre_eco.spef ECO_HOLD_PLAN=$(abspath $(FLOW_WORK))/eco_hold_plan.txt \
-	ECO_ROUTE_DRC=$(abspath $(FLOW_WORK))/route_drc.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_SPLIT_FANOUT=8 ECO_SPLIT_GROUP=12 ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_L ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_plan.py flow/eco_route.tcl $(MACRO_VIEWS)
+# The new global route keeps the ECO's cells as they are: its own repair would work from
+# global-route estimates, where the ECO's plan comes from sign-off's extracted timing. Padding is
+# off, because the ECO places its cells without it and the stage's placement check then fails
+# on 863 cells beside them (DPL-0033, on route-27's ECO).
+FLOW_ECO_ROUTE = $(FLOW_LATE) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl \
+	SKIP_INCREMENTAL_REPAIR=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) \
+	do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_plan.py flow/eco_strip.tcl $(MACRO_VIEWS)
 	@echo "flow: ECO on the routed database"
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --only slack -D build=$(BUILD) -j $(THREADS) --out $(ECO_TIMING); \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) python3 flow/eco_plan.py $(ECO_TIMING)/timing $(FLOW_WORK)/eco_hold_plan.txt && \
 	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb && \
-	cp $(FLOW_WORK)/reports/asap7/agadez_sdm/base/5_route_drc.rpt $(FLOW_WORK)/route_drc.rpt && \
 	$(FLOW_ECO) ECO_INPUT=5_4_pre_eco ECO_OUTPUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco && \
-	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl ECO_INPUT=5_5_eco \
-	  ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) ECO_ROUTE_RETRIES=3 \
-	  ECO_OUTPUT=5_8_eco_route RUN_LOG_NAME_STEM=5_8_eco_route && \
-	cp $(FLOW_RESULTS)/5_8_eco_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_strip.tcl ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco_strip \
+	  RUN_LOG_NAME_STEM=5_6_eco_strip && \
+	mkdir -p $(ECO_RESULTS) && \
+	cp $(FLOW_RESULTS)/5_6_eco_strip.odb $(ECO_RESULTS)/4_cts.odb && \
+	cp $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/4_cts.sdc && \
+	echo "flow: ECO placement routed again, passes 0 to $(ROUTE_LAST_PASS)" && \
+	$(FLOW_ECO_ROUTE) && \
+	cp $(ECO_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(FLOW_FINAL) && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
-	echo "flow: ECO and final stage took $$(( $$(date +%s) - start )) s"
+	echo "flow: ECO, route and final stage took $$(( $$(date +%s) - start )) s"

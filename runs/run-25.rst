@@ -188,3 +188,61 @@ at 14:56 so that the checks of this commit could run; the ECO at this size
 stays open. Two ways out, neither tried: put the new cells only where no
 fixed wire crosses their pins, or route the whole block again from a global
 route of the changed placement (about four hours at 12 threads, route-27).
+
+Third ECO route, and the ECO placement routed again (eco-29)
+------------------------------------------------------------
+
+The third ECO route ran the second one's setup (guides on the 1,950 changed
+nets, 106,059 routed nets keeping their wires without guides) at 12 threads
+to pass 3, this time to its end. It stopped twice on a pin without an access
+point, and the retry of flow/eco_route.tcl ran on the block for the first
+time:
+
+=======================================  =========  ==========  ===========
+attempt, pass                            minutes    violations  stopped by
+=======================================  =========  ==========  ===========
+1, pass 0 (to 60 %)                      29         13,093      DRT-1231 at
+                                                                g_entry[63]
+                                                                data_q[24]/SE
+2, pass 0 (110 nets freed around it)     40.5       37,027
+2, pass 1                                42.4       20,181
+2, pass 2 (to 50 %)                      19         19,862      DRT-1231 at
+                                                                g_row[40]
+                                                                count_q[6]/SI
+3, pass 0 (80 nets freed)                                       by hand
+=======================================  =========  ==========  ===========
+
+The peak was 44.9 GB. A whole route of route-27's placement left 45,984 and
+8,982 violations after the same two passes, so holding the other nets' wires
+fixed halves the router's gain per pass. Every retry also starts again from
+pass 0. The 20,181 violations after pass 1 (the router's report of that
+pass) are shorts 6,305, metal spacing 6,141, end-of-line keep-out 5,790 and
+end-of-line spacing 926. They involve 6,034 nets, 3,856 of them touch VDD or
+VSS, 6,659 touch a clock net (the write-queue entries' gated clocks lead),
+and 72 % lie in the write queue's region (x = 25 to 100 um, y = 50 to
+100 um), where most of the 686 hold buffers went. The route was stopped at
+18:08, and the in-place ECO route is removed from the flow.
+
+`make final` now routes the ECO's placement again as a whole: flow/eco_strip.tcl
+takes the wires and guides off every signal and clock net (106,059 nets), and
+the flow's global and detailed route run in a variant of their own without
+the global route's repair. Its first try failed in the global route's
+placement check on the padding of 863 cells beside the ECO's (DPL-0033), so
+padding is now off in that variant. The global route then took 240 s at 8
+threads with no overflow:
+
+=========  ==============  ==============
+layer      grt-25 use (%)  eco-29 use (%)
+=========  ==============  ==============
+M2         51.90           52.53
+M3         46.87           47.57
+M4         39.64           40.96
+M5         22.22           23.31
+M6         23.31           24.50
+M7         7.11            7.78
+total      32.49           33.45
+=========  ==============  ==============
+
+Its wirelength is 1,096,339 um against 1,067,595 um (+2.7 %). The detailed
+route of this global route has not run to its end, and no sign-off has run
+on the ECO.

@@ -39,3 +39,5 @@ grt-25,2026-12-23,5d17f47,global route of run-25,6.0,,,0,,,108379
 cts-26,2026-12-23,b04c18b+,clock tree trial with a root buffer and CTS_BUF_DISTANCE 60 (not landed),,,3.5,,,,
 route-27,2026-12-24,5d17f47,detailed route of grt-25 at 12 threads to pass 5 (final stage without ECO),-126.3,-13990,-69.4,0,29,16882.2,107777
 signoff-27,2026-12-24,98fe24a,make signoff on route-27 without the hold ECO (SIGNOFF FAIL: ir and drc rows stale),-126.3,-13990,-69.4,0,11,16882.2,107777
+eco-29,2026-12-24,f5191a3+,ECO route of route-27's ECO to pass 3 (stopped in pass 0 of its third attempt after DRT-1231 twice),,,,,20181,,
+eco-29-grt,2026-12-24,f5191a3+,global route of route-27's ECO placement with its wires taken off,,,,0,,,

@@ -6,7 +6,7 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 ## State
 
-This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**. The last whole sign-off run, signoff-27 (`make signoff` with `FINAL_DB=build/flow/final_pre_eco.odb`, at 98fe24a), judged route-27: run-25's global route (grt-25, from synthesis at 5d17f47) routed again at 12 threads to pass 5, then the final stage, without the hold ECO. It ended in SIGNOFF FAIL only because the IR-drop and DRC checks now pass while `signoff/pending` still held rows for them; those rows are removed since, and routing, LVS, slack, clock slew and electrical stay open there. The hold ECO of the flow's own sessions ran on route-27 but was stopped, and the ECO has since been rebuilt to work from sign-off's timing (eco-28, below and in runs/run-25.rst); no sign-off has yet run on its result. The RTL is frozen at commit cce4547 (see below).
+This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**. The last whole sign-off run, signoff-27 (`make signoff` with `FINAL_DB=build/flow/final_pre_eco.odb`, at 98fe24a), judged route-27: run-25's global route (grt-25, from synthesis at 5d17f47) routed again at 12 threads to pass 5, then the final stage, without the hold ECO. It ended in SIGNOFF FAIL only because the IR-drop and DRC checks now pass while `signoff/pending` still held rows for them; those rows are removed since, and routing, LVS, slack, clock slew and electrical stay open there. The hold ECO of the flow's own sessions ran on route-27 but was stopped, and the ECO has since been rebuilt to work from sign-off's timing (eco-28). Its routes among the held wires of route-27 did not converge (eco-29), so the ECO's placement is now routed again as a whole; that route has reached global routing (below and in runs/run-25.rst), and no sign-off has yet run on the ECO. The RTL is frozen at commit cce4547 (see below).
 
 Figures come from signoff-27 and its own scripts (clock targets on sign-off's extracted wires, SLVT share, scan shift, four-state, floorplan check), unless a row names another run. Figures that rest on the macros' typical-only views (power, IR drop and the macros' timing at SS and FF) are estimates.
 
@@ -41,16 +41,16 @@ Closed:
 - The specification, interface and design review documents, with the minimum delay (8 samples), write-queue depth (97 words), reset lengths, restart rules and register map derived.
 - The bit-exact reference model with its own tests, the case generator and ten generated cases.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The bench, coverage, mutants, size check, equivalence, RTL match and gate-level simulation of the synthesized and the final netlist pass in sign-off.
-- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and an ECO on the routed wires that sign-off's own timing plans (hold), with slew splits and setup sizing in one session.
+- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and an ECO planned from sign-off's own timing of the routed design (hold), with slew splits and setup sizing in one session, whose placement is then routed again.
 - The whole sign-off ran once on the routed design (`make signoff`), and the project's own scripts ran on it: scan shift, four-state reset, clock targets on extracted wires at SS and FF, SLVT share and the floorplan check.
 - Static IR drop within 3 % on the routed design: 2.52 % (estimate) with each macro at 2 mW from `make macro-views` (signoff-27), against 5.6 % in signoff-23, which had counted the kit's placeholder macro energy.
 - CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench` (the bench with the bound bank-read check), mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
 
 Open (each stands in `signoff/pending` where `signoff` judges it):
 
-- `make signoff` has not yet run from a clean checkout in one go: run-25's stages were made in one build folder from synthesis at 5d17f47, and the detailed route alone takes about four hours at 12 threads (route-27), so the whole chain takes over five.
+- `make signoff` has not yet run from a clean checkout in one go: run-25's stages were made in one build folder from synthesis at 5d17f47, and the detailed route alone takes about four hours at 12 threads (route-27), so the whole chain takes over five, and with the ECO's second route over nine.
 - The detailed router's passes 0 to 5 leave 29 violations and take 14,928 s at 12 threads; the first three passes, with 45,984, 8,982 and 7,010 violations, are most of that time, and padding did not cut them. A route that ends within a working session with no violation needs fewer violations at pin access from the start.
-- The ECO on the routed wires (`make final`) has not yet ended on this block. Its first form stalled on route-27 (4,305 cells, and a route of 8,533 nets over the whole block). Its second form, eco-28, plans hold from sign-off's slack check (605 pins, 686 delay buffers), splits the 7 nets over the slew limit (33 buffers) and sizes 242 cells for setup in one session at SS, whose own figures (WNS +10.3 ps, hold +11.0 ps at SS, new nets without wires) are not sign-off's. Its route of the 1,950 changed nets first kept guides on 51,298 nearby nets, rerouted them and stopped on a pin without an access point (DRT-1231); the route that keeps every other net's wires as they are and routes the changed nets alone read 7,179 violations at 30 % of its first pass and was stopped (the likely cause, not checked: new and resized cells under wires that are then held fixed). Even so, the router's first pass visits the whole block (about 35 minutes at 12 threads) however few nets changed.
+- The ECO on the routed wires (`make final`) has not yet ended on this block. Its plan, eco-28, comes from sign-off's slack check (605 pins, 686 delay buffers), splits the 7 nets over the slew limit (33 buffers) and sizes 242 cells for setup in one session at SS, whose own figures (WNS +10.3 ps, hold +11.0 ps at SS, new nets without wires) are not sign-off's. Routing its 1,950 changed nets among wires held as they were failed three times on route-27: with guides kept on nearby nets it rerouted them and stopped on a pin without an access point (DRT-1231), and with the other wires held fixed (eco-29) it left 37,027 and 20,181 violations after its first two passes, against 45,984 and 8,982 for a whole route, and stopped on DRT-1231 twice more. `make final` therefore routes the ECO's placement again as a whole. That global route has no overflow (33.45 % used, eco-29), but its detailed route (about four hours at 12 threads) has not yet run, so `make signoff` from a clean checkout now routes the block twice, over nine hours in all.
 - Routing, DRC and LVS: sign-off finds 7 rule hits and 4 shorts at x = 34 to 68 um in the alignment region, and LVS 2 shorts there; the kit's deck finds no hit (signoff-27).
 - Slack (signoff-27): setup -126.3 ps at SS into bank 1's write data (wd_in), and hold misses in func at every corner (worst -23.1 ps at FF) and in shift (worst -69.4 ps at SS from scan_in[1]), because hold was repaired on placement and global-route wires only.
 - Clock slew at TT: 178.4 ps against 60 ps on 47 pins, worst at the divider flops (signoff-27). The core root mux, an AO22x2, drives the root net to both dividers across the die; the trial cts-26 put a buffer after it and a tree repeater every 60 um, which cut clk_core insertion at SS from 553 to 458 ps and the dividers' TT clock slew to under 92 ps on placement wires, but its global-route repair stalled on one hold endpoint, and it is not landed. Signal slew is over 320 ps on 48 to 77 pins per corner, cause not yet analysed.
@@ -70,14 +70,14 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: sign-off lock, design, bench and coverage, then mutants, the four-state reset check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check |
+| `make check` | the test command that CI runs: sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state reset check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check |
 | `make signoff` | the flow to GDS, then the whole sign-off and the own scan-shift, four-state, clock-target, SLVT and floorplan scripts on the layout |
 | `make bench` | the ten testbench runs in Verilator, with their times and figures |
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lint`, `make rtl-synth-check` | Verilator lint and a generic synthesis of the top |
 | `make synth`, `make floorplan`, `make place`, `make detail-place`, `make place-repair`, `make clock-tree`, `make global-route`, `make detail-route`, `make final` | the flow by stage, each saving a database under `build/flow/` |
-| `make final` | the final stage on the routed database, then sign-off's slack check on it, a hold plan from that (flow/eco_plan.py), one ECO session at SS (slew splits, setup sizing, the planned hold buffers), one detailed route of the nets it changed, and the final stage again |
+| `make final` | the final stage on the routed database, then sign-off's slack check on it, a hold plan from that (flow/eco_plan.py), one ECO session at SS (slew splits, setup sizing, the planned hold buffers), a new global and detailed route of the whole changed placement (about four hours at 12 threads), and the final stage again |
 | `make macro-views` | copies of the macros' Liberty views without their placeholder power tables, for sign-off's power and IR checks (every sign-off target makes them) |
 | `make scan-shift`, `make four-state`, `make clock-targets`, `make slvt-share` | the own checks on their own (give `SCAN_NETLIST` or `CLOCK_DB`) |
 
