@@ -243,6 +243,9 @@ M7         7.11            7.78
 total      32.49           33.45
 =========  ==============  ==============
 
-Its wirelength is 1,096,339 um against 1,067,595 um (+2.7 %). The detailed
-route of this global route has not run to its end, and no sign-off has run
-on the ECO.
+Its wirelength is 1,096,339 um against 1,067,595 um (+2.7 %). Its detailed
+route at 12 threads left 46,721 violations after pass 0, against route-27's
+45,984, in 45.4 minutes (37.4 for route-27, with a clock-tree trial at 6
+threads beside it for the first 10). It was then stopped to free the
+machine, so the route of the ECO's placement should take about as long as
+route-27's and no sign-off has run on the ECO yet.

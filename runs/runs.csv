@@ -41,3 +41,4 @@ route-27,2026-12-24,5d17f47,detailed route of grt-25 at 12 threads to pass 5 (fi
 signoff-27,2026-12-24,98fe24a,make signoff on route-27 without the hold ECO (SIGNOFF FAIL: ir and drc rows stale),-126.3,-13990,-69.4,0,11,16882.2,107777
 eco-29,2026-12-24,f5191a3+,ECO route of route-27's ECO to pass 3 (stopped in pass 0 of its third attempt after DRT-1231 twice),,,,,20181,,
 eco-29-grt,2026-12-24,f5191a3+,global route of route-27's ECO placement with its wires taken off,,,,0,,,
+eco-29-drt,2026-12-24,9da3ab3,detailed route of eco-29-grt at 12 threads (stopped after pass 0),,,,0,46721,,
