@@ -65,9 +65,12 @@ $(FLOW_WORK)/detail_place.odb: $(FLOW_WORK)/place.odb
 	cp $(FLOW_RESULTS)/3_place.odb $@ && \
 	echo "flow: detailed placement took $$(( $$(date +%s) - start )) s"
 
+# The clock-tree stage leaves the repaired placement in 3_place.odb, so the detailed placement
+# is put back first for a second run.
 $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.tcl flow/check.tcl flow/report.tcl
 	@echo "flow: placement repair"
 	@start=$$(date +%s); \
+	cp $(FLOW_WORK)/detail_place.odb $(FLOW_RESULTS)/3_place.odb && \
 	$(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl \
 	  RUN_LOG_NAME_STEM=3_6_place_repair && \
 	$(FLOW_CHECK) CHECK_STAGE=repair RUN_LOG_NAME_STEM=3_6_check && \

@@ -50,7 +50,7 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 
 - `make signoff` has not yet run from a clean checkout in one go: run-25's stages were made in one build folder from synthesis at 5d17f47, and the detailed route alone takes about four hours at 12 threads (route-27), so the whole chain takes over five, and with the ECO's second route over nine.
 - The detailed router's passes 0 to 5 leave 29 violations and take 14,928 s at 12 threads; the first three passes, with 45,984, 8,982 and 7,010 violations, are most of that time, and padding did not cut them. A route that ends within a working session with no violation needs fewer violations at pin access from the start.
-- The ECO on the routed wires (`make final`) has not yet ended on this block. Its plan, eco-28, comes from sign-off's slack check (605 pins, 686 delay buffers), splits the 7 nets over the slew limit (33 buffers) and sizes 242 cells for setup in one session at SS, whose own figures (WNS +10.3 ps, hold +11.0 ps at SS, new nets without wires) are not sign-off's. Routing its 1,950 changed nets among wires held as they were failed three times on route-27: with guides kept on nearby nets it rerouted them and stopped on a pin without an access point (DRT-1231), and with the other wires held fixed (eco-29) it left 37,027 and 20,181 violations after its first two passes, against 45,984 and 8,982 for a whole route, and stopped on DRT-1231 twice more. `make final` therefore routes the ECO's placement again as a whole. That global route has no overflow (33.45 % used, eco-29), and its detailed route left 46,721 violations after pass 0 against route-27's 45,984 before it was stopped, so it should take about as long as route-27's (about four hours at 12 threads) so `make signoff` from a clean checkout now routes the block twice, over nine hours in all.
+- The ECO on the routed wires (`make final`) has not yet ended on this block. Its plan, eco-28, comes from sign-off's slack check (605 pins, 686 delay buffers), splits the 7 nets over the slew limit (33 buffers) and sizes 242 cells for setup in one session at SS, whose own figures (WNS +10.3 ps, hold +11.0 ps at SS, new nets without wires) are not sign-off's. Routing its 1,950 changed nets among wires held as they were failed three times on route-27: with guides kept on nearby nets it rerouted them and stopped on a pin without an access point (DRT-1231), and with the other wires held fixed (eco-29) it left 37,027 and 20,181 violations after its first two passes, against 45,984 and 8,982 for a whole route, and stopped on DRT-1231 twice more. `make final` therefore routes the ECO's placement again as a whole. That global route has no overflow (33.45 % used, eco-29), and its detailed route left 46,721 violations after pass 0 against route-27's 45,984 before it was stopped, so it should take about as long as route-27's (about four hours at 12 threads), and `make signoff` from a clean checkout now routes the block twice, over nine hours in all.
 - Routing, DRC and LVS: sign-off finds 7 rule hits and 4 shorts at x = 34 to 68 um in the alignment region, and LVS 2 shorts there; the kit's deck finds no hit (signoff-27).
 - Slack (signoff-27): setup -126.3 ps at SS into bank 1's write data (wd_in), and hold misses in func at every corner (worst -23.1 ps at FF) and in shift (worst -69.4 ps at SS from scan_in[1]), because hold was repaired on placement and global-route wires only.
 - Clock slew at TT: 178.4 ps against 60 ps on 47 pins, worst at the divider flops (signoff-27). The core root mux, an AO22x2, drives the root net to both dividers across the die; the trial cts-26 put a buffer after it and a tree repeater every 60 um, which cut clk_core insertion at SS from 553 to 458 ps and the dividers' TT clock slew to under 92 ps on placement wires, but its global-route repair stalled on one hold endpoint, and it is not landed. Signal slew is over 320 ps on 48 to 77 pins per corner, cause not yet analysed.
