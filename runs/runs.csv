@@ -42,3 +42,5 @@ signoff-27,2026-12-24,98fe24a,make signoff on route-27 without the hold ECO (SIG
 eco-29,2026-12-24,f5191a3+,ECO route of route-27's ECO to pass 3 (stopped in pass 0 of its third attempt after DRT-1231 twice),,,,,20181,,
 eco-29-grt,2026-12-24,f5191a3+,global route of route-27's ECO placement with its wires taken off,,,,0,,,
 eco-29-drt,2026-12-24,9da3ab3,detailed route of eco-29-grt at 12 threads (stopped after pass 0),,,,0,46721,,
+place-30,2026-12-24,89423b1+,placement repair with max fanout 16 and 20 % slew and cap margins (trial; not landed),-1.1,-1.9,27.7,,,15392.8,95660
+cts-29,2026-12-24,89423b1+,cts-26 repeated at 6 threads (trial; same clock targets; not landed),,,,,,,

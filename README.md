@@ -53,8 +53,9 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 - The ECO on the routed wires (`make final`) has not yet ended on this block. Its plan, eco-28, comes from sign-off's slack check (605 pins, 686 delay buffers), splits the 7 nets over the slew limit (33 buffers) and sizes 242 cells for setup in one session at SS, whose own figures (WNS +10.3 ps, hold +11.0 ps at SS, new nets without wires) are not sign-off's. Routing its 1,950 changed nets among wires held as they were failed three times on route-27: with guides kept on nearby nets it rerouted them and stopped on a pin without an access point (DRT-1231), and with the other wires held fixed (eco-29) it left 37,027 and 20,181 violations after its first two passes, against 45,984 and 8,982 for a whole route, and stopped on DRT-1231 twice more. `make final` therefore routes the ECO's placement again as a whole. That global route has no overflow (33.45 % used, eco-29), and its detailed route left 46,721 violations after pass 0 against route-27's 45,984 before it was stopped, so it should take about as long as route-27's (about four hours at 12 threads), and `make signoff` from a clean checkout now routes the block twice, over nine hours in all.
 - Routing, DRC and LVS: sign-off finds 7 rule hits and 4 shorts at x = 34 to 68 um in the alignment region, and LVS 2 shorts there; the kit's deck finds no hit (signoff-27).
 - Slack (signoff-27): setup -126.3 ps at SS into bank 1's write data (wd_in), and hold misses in func at every corner (worst -23.1 ps at FF) and in shift (worst -69.4 ps at SS from scan_in[1]), because hold was repaired on placement and global-route wires only.
-- Clock slew at TT: 178.4 ps against 60 ps on 47 pins, worst at the divider flops (signoff-27). The core root mux, an AO22x2, drives the root net to both dividers across the die; the trial cts-26 put a buffer after it and a tree repeater every 60 um, which cut clk_core insertion at SS from 553 to 458 ps and the dividers' TT clock slew to under 92 ps on placement wires, but its global-route repair stalled on one hold endpoint, and it is not landed. Signal slew is over 320 ps on 48 to 77 pins per corner, cause not yet analysed.
+- Clock slew at TT: 178.4 ps against 60 ps on 47 pins, worst at the divider flops (signoff-27). The core root mux, an AO22x2, drives the root net to both dividers across the die; the trial cts-26 put a buffer after it and a tree repeater every 60 um, which cut clk_core insertion at SS from 553 to 458 ps and the dividers' TT clock slew to under 92 ps on placement wires, but its global-route repair stalled on one hold endpoint, and it is not landed. Repeated as cts-29, its tree gave the same clock targets. Signal slew is over 320 ps on 48 to 77 pins per corner, cause not yet analysed.
 - The clock targets (signoff-27, extracted wires): clk_core insertion 541.7 ps at SS against 350 ps, skew 96.3 ps at SS and 82.9 ps at FF against 80 ps, clk_half and clk_quarter insertion 479 and 480 ps at SS against 420 ps. The crossings meet 80 ps (63.3 and 43.1 ps at SS). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root muxes costs about 100 ps.
+- Slew before routing: a fanout bound of 16 in placement repair added 5,609 buffers (+2.5 % of cell area) for the 7 nets that sign-off's slew check named, and a 20 % slew margin alone stopped on the held divider flop's D net (place-30); the slew splits stay in the ECO.
 - Utilization at routing is 60.02 %, just over the floorplan check's 48 to 60 % band (the check fails on it).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000.
