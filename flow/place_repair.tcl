@@ -57,7 +57,17 @@ set mode_ports [get_ports {scan_en scan_mode}]
 set clock_muxes [get_cells u_clocks.u_*_mux.u_*]
 unset_case_analysis $mode_ports
 unset_dont_touch $clock_muxes
-log_cmd repair_design -verbose
+# Repair keeps 20 % of the slew and capacitance limits in hand. On route-27 sign-off found 66
+# pins over the slew limit at SS, the far loads of 7 nets of 16 to 62 loads (the write queue's
+# scan enables, its broadcast data bits and a gather-file column) that this repair had left
+# just under the limit on placement estimates. The divider flops' D nets are held meanwhile:
+# their flops are held, and with a margin repair otherwise stops on buffering into them
+# (RSZ-3006, place-30). On run-25's placement the margin buffered 10 more nets for 104 more
+# cells (+0.3 % of cell area), and the global route after it had no overflow (place-32).
+set divider_d_nets [get_nets -of_objects [get_pins u_clocks.u_divider.*/D]]
+set_dont_touch $divider_d_nets
+log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_touch $divider_d_nets
 set_dont_touch $clock_muxes
 set_case_analysis 0 $mode_ports
 

@@ -44,3 +44,5 @@ eco-29-grt,2026-12-24,f5191a3+,global route of route-27's ECO placement with its
 eco-29-drt,2026-12-24,9da3ab3,detailed route of eco-29-grt at 12 threads (stopped after pass 0),,,,0,46721,,
 place-30,2026-12-24,89423b1+,placement repair with max fanout 16 and 20 % slew and cap margins (trial; not landed),-1.1,-1.9,27.7,,,15392.8,95660
 cts-29,2026-12-24,89423b1+,cts-26 repeated at 6 threads (trial; same clock targets; not landed),,,,,,,
+place-32,2026-12-24,849f197+,placement repair with the divider D nets held and 20 % slew and cap margins (landed after),-0.7,,27.7,,,15057.0,90570
+grt-32,2026-12-24,849f197+,clock tree and global route of place-32 at 3 threads (not routed further),0.1,,,0,,,
