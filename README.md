@@ -41,7 +41,7 @@ Closed:
 - The specification, interface and design review documents, with the minimum delay (8 samples), write-queue depth (97 words), reset lengths, restart rules and register map derived.
 - The bit-exact reference model with its own tests, the case generator and ten generated cases.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The bench, coverage, mutants, size check, equivalence, RTL match and gate-level simulation of the synthesized and the final netlist pass in sign-off.
-- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and an ECO planned from sign-off's own timing of the routed design (hold), with slew splits and setup sizing in one session, whose placement is then routed again.
+- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, placement repair with 20 % slew and capacitance margins, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and an ECO planned from sign-off's own timing of the routed design (hold), with slew splits and setup sizing in one session, whose placement is then routed again.
 - The whole sign-off ran once on the routed design (`make signoff`), and the project's own scripts ran on it: scan shift, four-state reset, clock targets on extracted wires at SS and FF, SLVT share and the floorplan check.
 - Static IR drop within 3 % on the routed design: 2.52 % (estimate) with each macro at 2 mW from `make macro-views` (signoff-27), against 5.6 % in signoff-23, which had counted the kit's placeholder macro energy.
 - CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench` (the bench with the bound bank-read check), mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
@@ -55,7 +55,7 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 - Slack (signoff-27): setup -126.3 ps at SS into bank 1's write data (wd_in), and hold misses in func at every corner (worst -23.1 ps at FF) and in shift (worst -69.4 ps at SS from scan_in[1]), because hold was repaired on placement and global-route wires only.
 - Clock slew at TT: 178.4 ps against 60 ps on 47 pins, worst at the divider flops (signoff-27). The core root mux, an AO22x2, drives the root net to both dividers across the die; the trial cts-26 put a buffer after it and a tree repeater every 60 um, which cut clk_core insertion at SS from 553 to 458 ps and the dividers' TT clock slew to under 92 ps on placement wires, but its global-route repair stalled on one hold endpoint, and it is not landed. Repeated as cts-29, its tree gave the same clock targets. Signal slew is over 320 ps on 48 to 77 pins per corner, cause not yet analysed.
 - The clock targets (signoff-27, extracted wires): clk_core insertion 541.7 ps at SS against 350 ps, skew 96.3 ps at SS and 82.9 ps at FF against 80 ps, clk_half and clk_quarter insertion 479 and 480 ps at SS against 420 ps. The crossings meet 80 ps (63.3 and 43.1 ps at SS). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root muxes costs about 100 ps.
-- Slew before routing: a fanout bound of 16 in placement repair added 5,609 buffers (+2.5 % of cell area) for the 7 nets that sign-off's slew check named, and a 20 % slew margin alone stopped on the held divider flop's D net (place-30); the slew splits stay in the ECO.
+- Slew before routing: placement repair now keeps 20 % of the slew and capacitance limits in hand, with the divider flops' D nets held (on run-25's placement: 10 more nets buffered, 104 more cells, +0.3 % of cell area, and a global route with no overflow, place-32). A fanout bound of 16 had cost 5,609 buffers (place-30). No routed design has this change yet, so whether it clears sign-off's slew misses is not known, and the slew splits stay in the ECO.
 - Utilization at routing is 60.02 %, just over the floorplan check's 48 to 60 % band (the check fails on it).
 - Placement is not stable against small RTL changes: two more flops moved clk_core at global placement from -44.5 ps to -96.8 ps (place-17, place-22), though repair met both.
 - The scheduler synthesizes to about 9,700 cells against 2,500 planned, the alignment to about 38,000 against 13,000, and the packer to about 5,300 against 2,000.
