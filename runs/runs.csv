@@ -46,3 +46,5 @@ place-30,2026-12-24,89423b1+,placement repair with max fanout 16 and 20 % slew a
 cts-29,2026-12-24,89423b1+,cts-26 repeated at 6 threads (trial; same clock targets; not landed),,,,,,,
 place-32,2026-12-24,849f197+,placement repair with the divider D nets held and 20 % slew and cap margins (landed after),-0.7,,27.7,,,15057.0,90570
 grt-32,2026-12-24,849f197+,clock tree and global route of place-32 at 3 threads (not routed further),0.1,,,0,,,
+eco-31,2026-12-25,fad1ff7,detailed route of eco-29-grt (route-27's ECO placement without wires) at 12 threads to pass 4,,,,0,70,,
+signoff-31,2026-12-25,fad1ff7,make signoff on eco-31's final stage (SIGNOFF FAIL: drc; open routing lvs slack clocks electrical),-94.1,-1851,-16.6,0,45,16938.7,108496
