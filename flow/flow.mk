@@ -100,7 +100,7 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route final
+.PHONY: clock-tree global-route detail-route final eco-plan eco-apply eco-route
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
@@ -162,45 +162,72 @@ $(FLOW_WORK)/final_pre_eco.odb: $(FLOW_WORK)/route.odb flow/layout_picture.py
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
 	echo "flow: final stage took $$(( $$(date +%s) - start )) s"
 
-# ECO on the routed database
-# Sign-off times the routed database (its slack check alone), flow/eco_plan.py turns that into a
-# hold plan, and one session at SS in func splits the nets that break the slew limit, sizes cells
-# for setup and puts in the planned hold buffers (flow/eco.tcl). The changed placement is then
-# routed again from a new global route, in a flow variant of its own, and the final stage runs
-# on that route. Hold is planned at every corner of both modes with 2 ps to spare
-# (ECO_HOLD_MARGIN): sign-off's hold uncertainty is on top of it.
-ECO_HOLD_MARGIN ?= 2
-ECO_SETUP_MARGIN ?= 10
+# ECO on the routed database, in place
+# Sign-off times the routed database (its slack check alone, which also writes its SPEF of each
+# corner), and sessions of one corner and one mode each on that SPEF plan the ECO
+# (flow/eco_vt.tcl): cells on failing hold paths move to RVT at FF, first in func and then in
+# shift, then cells on failing setup paths to SLVT at SS, the drivers of nets over the slew limit to
+# SLVT at SS and FF, and what is then left is listed: hold endpoints under the margin, nets still
+# over the slew limit, and clock nets with a pin over ECO_CLOCK_SLEW at TT. One session at SS
+# (flow/eco_apply.tcl) then makes the swaps, buffers the listed hold endpoints, splits the listed
+# nets, gives the slow clock nets a second driver, places the new cells with the others locked,
+# and routes the changed nets and the nets at the router's last markers among the wires that
+# stay. The final stage then runs on that route.
+# Swaps keep each cell's footprint and pins, so they need no new wires; on eco-31 the swaps alone
+# took setup at SS from -94.1 to +5.1 ps and hold at FF from -16.6 to -6.4 ps on sign-off's SPEF.
+ECO_HOLD_MARGIN ?= 3
+ECO_SETUP_MARGIN ?= 5
 ECO_TIMING = $(FLOW_WORK)/eco_timing
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/agadez_sdm/eco
-FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl CORNER=WC \
-	ECO_SPEF=$(abspath $(FLOW_WORK))/final_pre_eco.spef ECO_HOLD_PLAN=$(abspath $(FLOW_WORK))/eco_hold_plan.txt \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	ECO_SPLIT_FANOUT=8 ECO_SPLIT_GROUP=12 ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_L ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L
+ECO_LISTS = $(abspath $(FLOW_WORK))/eco
+ECO_DRC_REPORT ?= $(abspath $(FLOW_WORK))/reports/asap7/agadez_sdm/base/5_route_drc.rpt
+ECO_INPUT ?= 5_4_pre_eco
+ECO_VT = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl ECO_INPUT=$(ECO_INPUT) \
+	ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_CLOCK_SLEW=60
+ECO_SWAP_LISTS = $(addprefix $(ECO_LISTS)/,1_hold_func.txt 2_hold_shift.txt 3_setup.txt 4_slew_ss.txt 5_slew_ff.txt)
+# Hold buffers go only where setup at SS keeps ECO_HOLD_SETUP_MIN ps; a clock net's far loads are
+# those over ECO_CLOCK_REACH um (Manhattan) from its driver, in groups of ECO_CLOCK_GROUP.
+FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl CORNER=WC ECO_CORNER=SS ECO_INPUT=$(ECO_INPUT) \
+	ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS)" \
+	ECO_HOLD_PLANS="$(ECO_LISTS)/6_plan_func.txt $(ECO_LISTS)/7_plan_shift.txt" \
+	ECO_SLEW_PLANS="$(ECO_LISTS)/4_slew_ss.txt $(ECO_LISTS)/5_slew_ff.txt" ECO_CLOCK_PLANS=$(ECO_LISTS)/8_clock.txt \
+	ECO_DRC_REPORT=$(ECO_DRC_REPORT) ECO_HOLD_SETUP_MIN=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	ECO_SPLIT_FANOUT=8 ECO_SPLIT_GROUP=12 ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL \
+	ECO_CLOCK_REACH=30 ECO_CLOCK_GROUP=3 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL
+FLOW_ECO_ROUTE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNER=WC \
+	ECO_ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) ECO_ROUTE_ATTEMPTS=4
 
-# The new global route keeps the ECO's cells as they are: its own repair would work from
-# global-route estimates, where the ECO's plan comes from sign-off's extracted timing. Padding is
-# off, because the ECO places its cells without it and the stage's placement check then fails
-# on 863 cells beside them (DPL-0033, on route-27's ECO).
-FLOW_ECO_ROUTE = $(FLOW_LATE) FLOW_VARIANT=eco PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl \
-	SKIP_INCREMENTAL_REPAIR=1 CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) \
-	do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The plan's sessions, in order; each applies the lists before it
+# eco_session: ORFS corner, sign-off corner, mode, phase, margin (ps), lists applied, list written
+eco_session = $(ECO_VT) CORNER=$(1) ECO_CORNER=$(2) ECO_MODE=$(3) ECO_PHASE=$(4) ECO_MARGIN=$(5) \
+	ECO_APPLY="$(6)" ECO_OUTPUT=$(ECO_LISTS)/$(7) RUN_LOG_NAME_STEM=5_5_eco_$(basename $(7))
+eco-plan:
+	@mkdir -p $(ECO_LISTS)
+	$(call eco_session,BC,FF,func,hold,$(ECO_HOLD_MARGIN),,1_hold_func.txt)
+	$(call eco_session,BC,FF,shift,hold,$(ECO_HOLD_MARGIN),$(wordlist 1,1,$(ECO_SWAP_LISTS)),2_hold_shift.txt)
+	$(call eco_session,WC,SS,func,setup,$(ECO_SETUP_MARGIN),$(wordlist 1,2,$(ECO_SWAP_LISTS)),3_setup.txt)
+	$(call eco_session,WC,SS,func,slew,0,$(wordlist 1,3,$(ECO_SWAP_LISTS)),4_slew_ss.txt)
+	$(call eco_session,BC,FF,func,slew,0,$(wordlist 1,4,$(ECO_SWAP_LISTS)),5_slew_ff.txt)
+	$(call eco_session,BC,FF,func,plan,$(ECO_HOLD_MARGIN),$(ECO_SWAP_LISTS),6_plan_func.txt)
+	$(call eco_session,BC,FF,shift,plan,$(ECO_HOLD_MARGIN),$(ECO_SWAP_LISTS),7_plan_shift.txt)
+	$(call eco_session,TC,TT,func,clock,0,$(ECO_SWAP_LISTS),8_clock.txt)
 
-$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco.tcl flow/eco_plan.py flow/eco_strip.tcl $(MACRO_VIEWS)
+# The session of the edits, and the route of the changed nets
+eco-apply:
+	$(FLOW_ECO) ECO_OUTPUT=5_5_eco_placed RUN_LOG_NAME_STEM=5_5_eco_apply
+
+eco-route:
+	$(FLOW_ECO_ROUTE) ECO_INPUT=5_5_eco_placed ECO_OUTPUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco_route
+
+$(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_route.tcl \
+  flow/eco_common.tcl $(MACRO_VIEWS)
 	@echo "flow: ECO on the routed database"
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --only slack -D build=$(BUILD) -j $(THREADS) --out $(ECO_TIMING); \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) python3 flow/eco_plan.py $(ECO_TIMING)/timing $(FLOW_WORK)/eco_hold_plan.txt && \
-	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/5_4_pre_eco.odb && \
-	$(FLOW_ECO) ECO_INPUT=5_4_pre_eco ECO_OUTPUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco && \
-	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_strip.tcl ECO_INPUT=5_5_eco ECO_OUTPUT=5_6_eco_strip \
-	  RUN_LOG_NAME_STEM=5_6_eco_strip && \
-	mkdir -p $(ECO_RESULTS) && \
-	cp $(FLOW_RESULTS)/5_6_eco_strip.odb $(ECO_RESULTS)/4_cts.odb && \
-	cp $(FLOW_RESULTS)/4_cts.sdc $(ECO_RESULTS)/4_cts.sdc && \
-	echo "flow: ECO placement routed again, passes 0 to $(ROUTE_LAST_PASS)" && \
-	$(FLOW_ECO_ROUTE) && \
-	cp $(ECO_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.odb && \
+	test -f $(ECO_TIMING)/parasitics/SS.spef && test -f $(ECO_TIMING)/parasitics/FF.spef && \
+	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/$(ECO_INPUT).odb && \
+	$(MAKE) --no-print-directory eco-plan && $(MAKE) --no-print-directory eco-apply && \
+	$(MAKE) --no-print-directory eco-route && \
+	cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(FLOW_FINAL) && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
-	echo "flow: ECO, route and final stage took $$(( $$(date +%s) - start )) s"
+	echo "flow: ECO and final stage took $$(( $$(date +%s) - start )) s"
