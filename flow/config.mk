@@ -17,11 +17,13 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 export ADDITIONAL_LIBS += $(call DRIVER_LIB,$(if $(filter BC,$(CORNER)),FF,$(if $(filter TC,$(CORNER)),TT,SS)))
 
-# The ECO on the routed database moves hold-critical cells to RVT (flow/eco_vt.tcl), so the
-# database and the GDS merge know the RVT cells. The flow's own steps never pick them
-# (DONT_USE_CELLS).
+# The ECO on the routed database moves hold-critical cells to RVT (flow/eco_vt.tcl) and reads
+# their LEF into the database, so the stages from the clock tree on (FLOW_RVT = 1) give the
+# GDS merge the RVT cells' LEF and GDS. The flow's own steps never pick them (DONT_USE_CELLS).
+ifeq ($(FLOW_RVT),1)
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+endif
 export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis

@@ -83,7 +83,7 @@ $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.t
 # have no miss. The tree and its setup and hold repair run at SS, and hold is then repaired
 # at FF in both modes and at SS in shift, each in a session of its own. The placement-repair
 # result stands in for the flow's own 3_place.odb.
-FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 	FLOW_FUNC_SDC=$(abspath constraints/func.sdc) FLOW_SHIFT_SDC=$(abspath constraints/shift.sdc)
 # The FF and shift sessions repair to margins below the 15 ps of the SS repair, with which the FF
 # session found 15,703 functional endpoints to pad, most of them plain register-to-register
@@ -100,7 +100,7 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route final eco-plan eco-apply eco-route
+.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-apply eco-route
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
@@ -151,6 +151,10 @@ $(FLOW_WORK)/route.odb: $(FLOW_WORK)/grt.odb
 FLOW_FINAL = $(FLOW_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
 	  -rd layer_properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(FLOW_WORK)/final.png
+
+# The final stage alone, on whatever 5_route.odb holds
+final-stage:
+	$(FLOW_FINAL)
 
 # The final stage runs once on the routed database, whose SPEF the hold ECO reads, and once
 # more after the ECO.
