@@ -83,7 +83,17 @@ for {set attempt 1} {1} {incr attempt} {
   puts $file [join $freed \n]
   close $file
 }
-filler_placement $::env(FILL_CELLS)
+# The route is written before fill, so that a stop in fill keeps it (eco-33 lost a 3-hour route
+# to DPL-0050). Gaps beside an RVT cell take RVT fill, which FILL_CELLS does not list.
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_unfilled.odb
+set fills $::env(FILL_CELLS)
+foreach fill $::env(FILL_CELLS) {
+  if { [regsub {_ASAP7_75t_(L|SL)$} $fill {_ASAP7_75t_R} rvt] && [lsearch -exact $fills $rvt] < 0
+       && [[ord::get_db] findMaster $rvt] ne "NULL" } {
+    lappend fills $rvt
+  }
+}
+filler_placement $fills
 connect_supplies
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

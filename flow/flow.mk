@@ -100,7 +100,7 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-apply eco-route
+.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-apply eco-route eco-swap
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
@@ -221,6 +221,11 @@ eco-apply:
 
 eco-route:
 	$(FLOW_ECO_ROUTE) ECO_INPUT=5_5_eco_placed ECO_OUTPUT=5_5_eco RUN_LOG_NAME_STEM=5_5_eco_route
+
+# The plan's Vt swaps alone on the routed database, with no other edit and no route
+eco-swap:
+	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl CORNER=WC ECO_CORNER=SS ECO_INPUT=$(ECO_INPUT) \
+	  ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS)" ECO_OUTPUT=5_5_eco_swap RUN_LOG_NAME_STEM=5_5_eco_swap
 
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_route.tcl \
   flow/eco_common.tcl $(MACRO_VIEWS)
