@@ -153,7 +153,7 @@ if { $phase in {hold setup} } {
   foreach pin [get_pins -hierarchical *] {
     # Sign-off's clock slew check leaves out the macros' clock pins
     if { ![get_property $pin is_clock] || [get_property $pin direction] ne "input"
-         || [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+         || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
     set slew [get_property $pin slew_max]

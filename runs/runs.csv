@@ -48,3 +48,7 @@ place-32,2026-12-24,849f197+,placement repair with the divider D nets held and 2
 grt-32,2026-12-24,849f197+,clock tree and global route of place-32 at 3 threads (not routed further),0.1,,,0,,,
 eco-31,2026-12-25,fad1ff7,detailed route of eco-29-grt (route-27's ECO placement without wires) at 12 threads to pass 4,,,,0,70,,
 signoff-31,2026-12-25,fad1ff7,make signoff on eco-31's final stage (SIGNOFF FAIL: drc; open routing lvs slack clocks electrical),-94.1,-1851,-16.6,0,45,16938.7,108496
+eco-33-plan,2026-12-25,ea36b25+,ECO plan on eco-31 (8 STA sessions on signoff-31's SPEF; 829 Vt swaps; setup +5.1 and hold FF -6.4 ps on those wires),5.1,0,-6.4,,,,
+eco-33,2026-12-25,ea36b25+,ECO in place on eco-31: 80 cells; route of 178 nets to 0 violations at 12 threads in 10610 s; lost in fill (DPL-0050),,,,,0,,
+eco-34,2026-12-25,a26d9b2,eco-31's route with the plan's 829 Vt swaps alone (make eco-swap) and the final stage,,,,,,,
+signoff-34,2026-12-25,a26d9b2,make signoff on eco-34 (SIGNOFF OPEN: routing drc lvs slack clocks electrical),5.1,0,-6.4,0,45,16938.7,108496
