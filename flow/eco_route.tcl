@@ -1,15 +1,15 @@
 # Detailed route of the ECO's nets among the wires that stay
-# The router runs pass by pass: one pass that routes only the nets without wires (nets with wires
-# keep them), then passes that repair the markers that are left, wherever they are, until none are
-# left or ECO_ROUTE_LAST_PASS. Fill goes back in after it. This runs in a session of its own,
-# without timing, since the router alone needs most of the machine's memory.
+# The router's first passes route only the nets without wires (nets with wires keep them), and its
+# later passes repair the markers that are left, wherever they are. Fill goes back in after it.
+# This runs in a session of its own, without timing, since the router alone needs most of the
+# machine's memory.
 #
-# The router's own schedule makes its first three passes of that first kind, and each visits the
-# whole die. On eco-33 (178 nets) they took 34, 41 and 27 minutes and left 4,159, 2,566 and 2,514
-# violations: the second and third left the 857 M1 and 1,446 M2 spacing markers next to wires
-# that stay as they were, and the first marker-repair pass then took the count to 147 in 26
-# minutes. So the second and third are left out here. The passes' settings are the router's own
-# for its passes 0 and 3 to 9 (route shape cost 8, marker cost 32, as in its sources).
+# The router's own schedule stands. Its second and third passes visit the whole die and, on
+# eco-33, left the M1 and M2 spacing markers beside wires that stay as they were; but a schedule
+# without them (one pass for the nets without wires, then marker-repair passes, eco-35) routed the
+# same 178 nets to 23 violations after pass 6 in 10,686 s, where the router's own reached 0 after
+# pass 7 in 10,610 s: the new nets' shorts, which those passes reroute, were left to the slower
+# marker passes.
 #
 # The router can stop with DRT-1231 (a pin without an access point) on a pin of a net that kept
 # its wires, next to a changed one (eco-33: two scan-enable pins beside a split data net). Each
@@ -61,8 +61,8 @@ for {set attempt 1} {1} {incr attempt} {
   # The router's messages go to a file of their own, which is read for DRT-1231 and then printed
   set log $::env(REPORTS_DIR)/5_eco_route_$attempt.log
   utl::redirectFileBegin $log
-  set failed [catch { detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-                        -verbose 1 } message]
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+                        -droute_end_iter $::env(ECO_ROUTE_LAST_PASS) -verbose 1 } message]
   utl::redirectFileEnd
   set file [open $log]
   set text [read $file]
@@ -90,23 +90,6 @@ for {set attempt 1} {1} {incr attempt} {
   puts $file [join $freed \n]
   close $file
 }
-# The passes: size, offset, maze iterations, route shape, marker and fixed shape costs, marker
-# decay, rip-up mode (0 markers, 3 nets without wires) and whether to follow the guides
-set shape 8
-set marker 32
-set start [clock seconds]
-drt::step_dr 7 0 3 $shape 0 $shape 0.95 3 1
-set pass 0
-puts "eco route: pass 0 (nets without wires): [drt::detailed_route_num_drvs] violations,\
-      [expr { [clock seconds] - $start }] s"
-while { [drt::detailed_route_num_drvs] > 0 && $pass < $::env(ECO_ROUTE_LAST_PASS) } {
-  incr pass
-  drt::step_dr 7 [expr { -(($pass - 1) % 7) }] 8 $shape $marker [expr { 2 * $shape }] 0.95 0 0
-  puts "eco route: pass $pass (markers): [drt::detailed_route_num_drvs] violations,\
-        [expr { [clock seconds] - $start }] s"
-}
-drt::step_end
-puts "eco route: [drt::detailed_route_num_drvs] violations after pass $pass"
 # The route is written before fill, so that a stop in fill keeps it (eco-33 lost a 3-hour route
 # to DPL-0050). Gaps beside an RVT cell take RVT fill, which FILL_CELLS does not list.
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)_unfilled.odb
