@@ -7,9 +7,9 @@
 # The router's own schedule stands. Its second and third passes visit the whole die and, on
 # eco-33, left the M1 and M2 spacing markers beside wires that stay as they were; but a schedule
 # without them (one pass for the nets without wires, then marker-repair passes, eco-35) routed the
-# same 178 nets to 23 violations after pass 6 in 10,686 s, where the router's own reached 0 after
-# pass 7 in 10,610 s: the new nets' shorts, which those passes reroute, were left to the slower
-# marker passes.
+# same 178 nets to 23 violations after pass 6 (10,686 s) and to 0 only after pass 9 (14,120 s),
+# where the router's own reached 0 after pass 7 in 10,610 s (eco-33): the new nets' shorts, which
+# those passes reroute, were left to the slower marker passes.
 #
 # The router can stop with DRT-1231 (a pin without an access point) on a pin of a net that kept
 # its wires, next to a changed one (eco-33: two scan-enable pins beside a split data net). Each

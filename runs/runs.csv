@@ -52,3 +52,5 @@ eco-33-plan,2026-12-25,ea36b25+,ECO plan on eco-31 (8 STA sessions on signoff-31
 eco-33,2026-12-25,ea36b25+,ECO in place on eco-31: 80 cells; route of 178 nets to 0 violations at 12 threads in 10610 s; lost in fill (DPL-0050),,,,,0,,
 eco-34,2026-12-25,a26d9b2,eco-31's route with the plan's 829 Vt swaps alone (make eco-swap) and the final stage,,,,,,,
 signoff-34,2026-12-25,a26d9b2,make signoff on eco-34 (SIGNOFF OPEN: routing drc lvs slack clocks electrical),5.1,0,-6.4,0,45,16938.7,108496
+eco-35,2026-12-25,aabbd1e,ECO route of eco-33's edited placement (178 nets) pass by pass at 12 threads: 0 violations after pass 9 in 14120 s; final stage 397 s,,,,,0,,
+signoff-35,2026-12-25,5568e6f,make signoff on eco-35 (SIGNOFF FAIL: routing drc lvs electrical only on their stale pending rows; open slack clocks),-0.3,-0.3,-4.3,0,0,16946.7,108576
