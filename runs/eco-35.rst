@@ -79,4 +79,55 @@ targets failed (clk_core insertion 501.7 ps at SS and 322.7 ps at FF against
 350, skew 99.2 and 85.9 ps against 80; clk_half and clk_quarter insertion
 461.5 and 463.5 ps at SS against 420; the crossings 60.6 and 44.7 ps at SS
 pass), and the floorplan check failed on utilization (60.2 % against 48 to
-60 %). Worst paths: runs/eco-35-paths.txt.
+60 %). Worst paths of signoff-35: runs/eco-35-paths.txt at commit 0cbf85b.
+
+eco-36: a second plan, swaps alone
+----------------------------------
+
+`make eco-plan` (4 threads, 766 s) on eco-35's routed database with
+signoff-35's SPEF and Liberty lists (ECO_INPUT=5_5_eco, ECO_TIMING at a copy
+of signoff-35's parasitics and timing scripts, ECO_LISTS in a folder of its
+own), then `make eco-swap` and the final stage (380 s at 12 threads).
+
+====================  ============================  =============================
+session               before                        after
+====================  ============================  =============================
+1 hold, func, FF      -4.31 ps; 159 endpoints       185 cells to RVT; 12
+                      under 3 ps                    endpoints under 3 ps, no
+                                                    cell left to swap on them
+2 hold, shift, FF     12 endpoints under 3 ps       no swap
+3 setup, func, SS     19 endpoints under 5 ps       16 cells to SLVT; +5.32 ps
+4, 5 slew, SS and FF  --                            no driver and no net listed
+6, 7 plan, FF         --                            12 endpoints under 3 ps in
+                                                    each mode, all scan hops
+                                                    into write-queue entries
+8 clock, TT           --                            3 clock nets with a pin over
+                                                    60 ps
+====================  ============================  =============================
+
+The 12 hold endpoints and the 3 clock nets need new cells and so another ECO
+route; this round made only the 201 swaps.
+
+signoff-36: `make signoff` at 0cbf85b with the routed databases held, on
+eco-36. SIGNOFF OPEN, 26 checks pass; slack and clocks open.
+
+==============================  ==================  ==================
+figure                          signoff-35          signoff-36
+==============================  ==================  ==================
+setup func SS / TT / FF (ps)    -0.3 / +211.8 /     +5.3 / +211.8 /
+                                +237.8              +237.8
+hold SS / TT / FF, both modes   +15.5 / +5.7 /      +19.4 / +7.1 /
+(ps)                            -4.3                -4.3
+hold FF endpoints               28 (-0.036 ns)      2 (-0.0046 ns)
+clock slew at TT                75.9 ps, 5 pins     the same
+routing, DRC, LVS, electrical   clean (stale rows)  pass
+==============================  ==================  ==================
+
+The two hold misses are g_entry[96].data_q[9] to g_entry[25].data_q[9]
+(-4.3 ps) and g_entry[79].data_q[59] to g_entry[76].data_q[23] (-0.3 ps), both
+at the SI pin. Worst paths: runs/eco-36-paths.txt.
+
+Own scripts on eco-36: scan shift passed (8 chains), four-state passed, the
+SLVT share passed (4.91 % of 108,576 cells), the clock targets failed with the
+figures of signoff-35 (the swaps touch no clock cell), and the floorplan check
+failed on utilization (60.2 %).

@@ -54,3 +54,6 @@ eco-34,2026-12-25,a26d9b2,eco-31's route with the plan's 829 Vt swaps alone (mak
 signoff-34,2026-12-25,a26d9b2,make signoff on eco-34 (SIGNOFF OPEN: routing drc lvs slack clocks electrical),5.1,0,-6.4,0,45,16938.7,108496
 eco-35,2026-12-25,aabbd1e,ECO route of eco-33's edited placement (178 nets) pass by pass at 12 threads: 0 violations after pass 9 in 14120 s; final stage 397 s,,,,,0,,
 signoff-35,2026-12-25,5568e6f,make signoff on eco-35 (SIGNOFF FAIL: routing drc lvs electrical only on their stale pending rows; open slack clocks),-0.3,-0.3,-4.3,0,0,16946.7,108576
+eco-36-plan,2026-12-25,0cbf85b,ECO plan on eco-35 (8 STA sessions on signoff-35's SPEF at 4 threads in 766 s; 185 cells to RVT and 16 to SLVT; 12 hold endpoints under 3 ps left for buffers),5.3,0,-4.3,,,,
+eco-36,2026-12-25,0cbf85b,eco-35's route with the second plan's 201 Vt swaps alone (make eco-swap) and the final stage (380 s),,,,,0,,
+signoff-36,2026-12-25,0cbf85b,make signoff on eco-36 (SIGNOFF OPEN: slack clocks),5.3,0,-4.3,0,0,16946.7,108576

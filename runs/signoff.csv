@@ -9,8 +9,8 @@ agadez_sdm,exceptions,15
 agadez_sdm,hold_slack_ns,-0.004313
 agadez_sdm,max_delays_ns,0.941176
 agadez_sdm,period_ns,0.941176
-agadez_sdm,power_mw,57.7404
-agadez_sdm,setup_slack_ns,-0.000271
+agadez_sdm,power_mw,57.7392
+agadez_sdm,setup_slack_ns,0.005322
 agadez_sdm,synth_cells,91247
 agadez_sdm,timed_endpoints,91123
 agadez_sdm,wire_length_um,875976
