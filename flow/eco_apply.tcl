@@ -135,8 +135,9 @@ puts "$tag: slew: $split_buffers buffers"
 # 4. Clock nets with slow pins: the loads far from the driver get a driver of their own
 # A buffer or inverter is cloned (same cell, same input net), so the far loads keep the tree's
 # depth; behind any other driver (the root mux), a tree buffer drives them. The new cell stands
-# halfway between the driver and the far loads.
+# ECO_CLOCK_SHARE of the way from the driver to the far loads' centre.
 set clock_cells 0
+set clock_index 0
 foreach name [eco_list $::env(ECO_CLOCK_PLANS) clock] {
   set net [get_nets -quiet [eco_pattern $name]]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -194,11 +195,15 @@ foreach name [eco_list $::env(ECO_CLOCK_PLANS) clock] {
       set out_pin Y
       set what "$new_master added"
     }
-    # Halfway between the driver and the far loads, so that neither wire is long
-    set x [expr { ($dx + $gx) / 2 }]
-    set y [expr { ($dy + $gy) / 2 }]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $new_master] eco_clock_$clock_cells]
-    set out_net [odb::dbNet_create $block eco_clock_net_$clock_cells]
+    # ECO_CLOCK_SHARE of the way from the driver to the far loads (0.5 is halfway)
+    set x [expr { $dx + $::env(ECO_CLOCK_SHARE) * ($gx - $dx) }]
+    set y [expr { $dy + $::env(ECO_CLOCK_SHARE) * ($gy - $dy) }]
+    # An earlier ECO's clock cells keep their names; the new one takes the next free number
+    while { [$block findInst eco_clock_$clock_index] ne "NULL" || [$block findNet eco_clock_net_$clock_index] ne "NULL" } {
+      incr clock_index
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $new_master] eco_clock_$clock_index]
+    set out_net [odb::dbNet_create $block eco_clock_net_$clock_index]
     $out_net setSigType CLOCK
     [$inst findITerm $in_pin] connect $in_net
     [$inst findITerm $out_pin] connect $out_net

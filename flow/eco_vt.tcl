@@ -8,7 +8,8 @@
 #   slew   the drivers of nets that break the slew limit move to SLVT; nets still over it
 #          after that are listed for a split;
 #   plan   endpoints still under ECO_MARGIN ps of hold slack, for a delay buffer each;
-#   clock  clock nets with a pin whose slew is over ECO_CLOCK_SLEW ps, for a second driver.
+#   clock  clock nets with a register clock pin whose slew is over ECO_CLOCK_SLEW ps, for a
+#          second driver.
 # A swap keeps the cell's footprint and pins (the kit's Vt flavours differ only in their implant
 # layer), so swaps need no new wires. Lists: "instance vt", "pin hold", "net split", "net clock".
 
@@ -150,14 +151,15 @@ if { $phase in {hold setup} } {
   puts "$tag: [llength $out] endpoints under $margin ps of hold slack"
 } elseif { $phase eq "clock" } {
   set nets {}
-  foreach pin [get_pins -hierarchical *] {
-    # Sign-off's clock slew check leaves out the macros' clock pins
-    if { ![get_property $pin is_clock] || [get_property $pin direction] ne "input"
-         || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+  # Sign-off's clock slew check counts the registers' clock pins, the larger of the rise and fall
+  # slew, and leaves out the macros' clock pins; the tree's buffer inputs are not in it.
+  foreach pin [all_registers -clock_pins] {
+    if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
       continue
     }
-    set slew [get_property $pin slew_max]
-    if { $slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW) } {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [sta::time_sta_ui [expr { max([$vertex slew rise max], [$vertex slew fall max]) }]]
+    if { $slew <= $::env(ECO_CLOCK_SLEW) } {
       continue
     }
     set net [get_full_name [get_nets -of_objects $pin]]

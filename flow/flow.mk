@@ -100,7 +100,7 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-apply eco-route eco-swap
+.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-apply eco-route eco-swap
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
@@ -185,18 +185,26 @@ ECO_TIMING = $(FLOW_WORK)/eco_timing
 ECO_LISTS = $(abspath $(FLOW_WORK))/eco
 ECO_DRC_REPORT ?= $(abspath $(FLOW_WORK))/reports/asap7/agadez_sdm/base/5_route_drc.rpt
 ECO_INPUT ?= 5_4_pre_eco
+# The clock list takes register clock pins over sign-off's 60 ps at TT. At 58 ps it also took two
+# write-queue entries' leaf nets, whose clones moved their registers' clocks and, on placement
+# wires, took scan hops beside them 8.7 ps nearer to a hold miss at FF (tried for eco-37).
 ECO_VT = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl ECO_INPUT=$(ECO_INPUT) \
 	ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_CLOCK_SLEW=60
 ECO_SWAP_LISTS = $(addprefix $(ECO_LISTS)/,1_hold_func.txt 2_hold_shift.txt 3_setup.txt 4_slew_ss.txt 5_slew_ff.txt)
+# ECO_HOLD_EXTRA names more hold lists ("pin hold" lines), for endpoints that the clock edits
+# take under the margin (runs/eco-37-hold.txt).
+ECO_HOLD_EXTRA ?=
 # Hold buffers go only where setup at SS keeps ECO_HOLD_SETUP_MIN ps; a clock net's far loads are
-# those over ECO_CLOCK_REACH um (Manhattan) from its driver, in groups of ECO_CLOCK_GROUP.
+# those over ECO_CLOCK_REACH um (Manhattan) from its driver, in groups of ECO_CLOCK_GROUP. The new
+# clock driver stands three quarters of the way to its loads: halfway, eco-33's clock cells left
+# 50 to 60 um to their far loads and 69 to 76 ps at TT (signoff-36).
 FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl CORNER=WC ECO_CORNER=SS ECO_INPUT=$(ECO_INPUT) \
 	ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS)" \
-	ECO_HOLD_PLANS="$(ECO_LISTS)/6_plan_func.txt $(ECO_LISTS)/7_plan_shift.txt" \
+	ECO_HOLD_PLANS="$(ECO_LISTS)/6_plan_func.txt $(ECO_LISTS)/7_plan_shift.txt $(ECO_HOLD_EXTRA)" \
 	ECO_SLEW_PLANS="$(ECO_LISTS)/4_slew_ss.txt $(ECO_LISTS)/5_slew_ff.txt" ECO_CLOCK_PLANS=$(ECO_LISTS)/8_clock.txt \
 	ECO_DRC_REPORT=$(ECO_DRC_REPORT) ECO_HOLD_SETUP_MIN=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	ECO_SPLIT_FANOUT=8 ECO_SPLIT_GROUP=12 ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL \
-	ECO_CLOCK_REACH=30 ECO_CLOCK_GROUP=3 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL
+	ECO_CLOCK_REACH=30 ECO_CLOCK_GROUP=3 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL ECO_CLOCK_SHARE=0.75
 FLOW_ECO_ROUTE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNER=WC \
 	ECO_ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) ECO_ROUTE_ATTEMPTS=4
 
@@ -204,6 +212,7 @@ FLOW_ECO_ROUTE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNER
 # eco_session: ORFS corner, sign-off corner, mode, phase, margin (ps), lists applied, list written
 eco_session = $(ECO_VT) CORNER=$(1) ECO_CORNER=$(2) ECO_MODE=$(3) ECO_PHASE=$(4) ECO_MARGIN=$(5) \
 	ECO_APPLY="$(6)" ECO_OUTPUT=$(ECO_LISTS)/$(7) RUN_LOG_NAME_STEM=5_5_eco_$(basename $(7))
+ECO_CLOCK_SESSION = $(call eco_session,TC,TT,func,clock,0,$(ECO_SWAP_LISTS),8_clock.txt)
 eco-plan:
 	@mkdir -p $(ECO_LISTS)
 	$(call eco_session,BC,FF,func,hold,$(ECO_HOLD_MARGIN),,1_hold_func.txt)
@@ -213,7 +222,11 @@ eco-plan:
 	$(call eco_session,BC,FF,func,slew,0,$(wordlist 1,4,$(ECO_SWAP_LISTS)),5_slew_ff.txt)
 	$(call eco_session,BC,FF,func,plan,$(ECO_HOLD_MARGIN),$(ECO_SWAP_LISTS),6_plan_func.txt)
 	$(call eco_session,BC,FF,shift,plan,$(ECO_HOLD_MARGIN),$(ECO_SWAP_LISTS),7_plan_shift.txt)
-	$(call eco_session,TC,TT,func,clock,0,$(ECO_SWAP_LISTS),8_clock.txt)
+	$(ECO_CLOCK_SESSION)
+
+# The clock session alone, on lists that an earlier eco-plan wrote
+eco-plan-clock:
+	$(ECO_CLOCK_SESSION)
 
 # The session of the edits, and the route of the changed nets
 eco-apply:
