@@ -57,3 +57,7 @@ signoff-35,2026-12-25,5568e6f,make signoff on eco-35 (SIGNOFF FAIL: routing drc 
 eco-36-plan,2026-12-25,0cbf85b,ECO plan on eco-35 (8 STA sessions on signoff-35's SPEF at 4 threads in 766 s; 185 cells to RVT and 16 to SLVT; 12 hold endpoints under 3 ps left for buffers),5.3,0,-4.3,,,,
 eco-36,2026-12-25,0cbf85b,eco-35's route with the second plan's 201 Vt swaps alone (make eco-swap) and the final stage (380 s),,,,,0,,
 signoff-36,2026-12-25,0cbf85b,make signoff on eco-36 (SIGNOFF OPEN: slack clocks),5.3,0,-4.3,0,0,16946.7,108576
+eco-37-plan,2026-12-25,d870995,ECO plan on eco-36 (8 STA sessions on signoff-36's SPEF at 4 threads in 655 s; no swaps; 12 hold endpoints under 3 ps; clock list of register pins at 60 ps: 3 nets),5.3,0,-4.3,,,,
+eco-37-apply,2026-12-25,55046b5,ECO edits on eco-36 (13 hold buffers incl. 1 from a hand list; 3 clock clones three quarters of the way to their far loads; 34 nets freed) in 109 s; on signoff-36 SPEF with new nets unextracted setup SS +5.3 ps and hold SS +14.7 ps,,,,,,,
+eco-37-route-1,2026-12-25,55046b5,ECO route attempt 1 at 12 threads: stopped in pass 0 after 35 min on DRT-1231 (a pin of a net that kept its wires),,,,,,,
+eco-37-route-2,2026-12-25,55046b5,ECO route attempt 2: pass 0 3079 violations; stopped in pass 1 after 65 min on DRT-1231,,,,,3079,,

@@ -6,7 +6,7 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 ## State
 
-This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**. The last whole sign-off run, signoff-36 (`make signoff` at 0cbf85b with the routed databases held, `make -o`), judged eco-36: the ECO in place on eco-31's routed database (the plan's 829 Vt swaps, 50 hold buffers, 22 slew-split buffers and 8 clock cells, then a route of the 178 changed nets among the wires that stay, 0 violations after pass 9: eco-35), with the 201 Vt swaps of a second plan on signoff-35's SPEF (runs/eco-33.rst, runs/eco-35.rst). It ended in SIGNOFF OPEN: 26 checks pass, among them routing, the kit's DRC deck, LVS and the electrical checks, and setup is met at every corner in both modes. Two stay open in `signoff/pending`: hold at FF misses by 4.3 ps on 2 scan hops, and clock slew at TT by 15.9 ps on 5 pins. The clock targets and the floorplan check's utilization band fail. The RTL is frozen at commit cce4547 (see below).
+This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**. The last whole sign-off run, signoff-36 (`make signoff` at 0cbf85b with the routed databases held, `make -o`), judged eco-36: the ECO in place on eco-31's routed database (the plan's 829 Vt swaps, 50 hold buffers, 22 slew-split buffers and 8 clock cells, then a route of the 178 changed nets among the wires that stay, 0 violations after pass 9: eco-35), with the 201 Vt swaps of a second plan on signoff-35's SPEF (runs/eco-33.rst, runs/eco-35.rst). It ended in SIGNOFF OPEN: 26 checks pass, among them routing, the kit's DRC deck, LVS and the electrical checks, and setup is met at every corner in both modes. Two stay open in `signoff/pending`: hold at FF misses by 4.3 ps on 2 scan hops, and clock slew at TT by 15.9 ps on 5 pins. The clock targets and the floorplan check's utilization band fail. A third ECO round for the two open checks, eco-37 (13 hold buffers and 3 clock clones on eco-36, runs/eco-37.rst), is being routed; its route stopped twice on a pin without an access point (DRT-1231) and has no result yet. The RTL is frozen at commit cce4547 (see below).
 
 Figures come from signoff-36 and its own scripts (clock targets on sign-off's extracted wires, SLVT share, scan shift, four-state, floorplan check), unless a row names another run. Figures that rest on the macros' typical-only views (power, IR drop and the macros' timing at SS and FF) are estimates.
 
@@ -56,6 +56,8 @@ Open (each stands in `signoff/pending` where `signoff` judges it):
 - `make signoff` has not yet run from a clean checkout in one go: run-25's stages were made in one build folder from synthesis at 5d17f47, and the ECO of eco-35 was planned on signoff-31's SPEF and routed in steps. The chain is one whole route (three and a half to four hours at 12 threads) and the ECO route of its changed nets (three to four hours), more than a working session.
 - Hold at FF (signoff-36): -4.3 ps on 2 endpoints in both modes, scan hops into write-queue entries' SI pins whose cells are RVT already (signoff-35 had 28; the second plan's swaps took the rest). The second plan lists 12 endpoints under 3 ps for hold buffers, which need another ECO route.
 - Clock slew at TT: 75.9 ps against 60 ps on 5 pins (signoff-35 and signoff-36; 176.85 ps on 36 pins before the ECO's clock cells): ingress port registers and the half divider flop, on nets that the ECO's second drivers took over or left.
+- eco-37 (runs/eco-37.rst): the ECO route stops with DRT-1231 when it rips up a net that kept its wires and one of that net's pins has no access point (eco-37: twice, in pass 0 after 35 minutes and in pass 1 after 65); each stop costs the passes before it, and no check before the first pass finds such pins.
+- The ECO plan lists hold endpoints before the clock edits that follow it: a clone that brings a register's clock earlier takes slack from the scan hop that the register launches (eco-37: port_data_q[8] to port_data_q[12], from +10.1 to -0.02 ps at FF on placement wires), so such endpoints are added by hand (`ECO_HOLD_EXTRA`, runs/eco-37-hold.txt) from a what-if of our own that is not in the repository.
 - The detailed router: the whole route's first three passes leave about 46,000, 9,000 and 7,000 violations and take most of its time; the ECO route's first three visit the whole die although only the changed nets are routed. A schedule of our own without the ECO route's second and third passes took longer (eco-35: 14,120 s against 10,610 s) and is withdrawn.
 - The clock targets (signoff-35 and signoff-36 alike, extracted wires): clk_core insertion 501.7 ps at SS against 350 ps, skew 99.2 ps at SS and 85.9 ps at FF against 80 ps, clk_half and clk_quarter insertion 461.5 and 463.5 ps at SS against 420 ps. The crossings meet 80 ps (60.6 and 44.7 ps at SS). About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root muxes costs about 100 ps; the trial cts-26 (a buffer after the core root mux and a tree repeater every 60 um) cut clk_core insertion at SS from 553 to 458 ps on placement wires but is not landed.
 - Slew before routing: placement repair keeps 20 % of the slew and capacitance limits in hand, with the divider flops' D nets held (place-32, 54e45ef). No routed design has this change yet.
