@@ -23,8 +23,9 @@ proc eco_read_rvt_lef { } {
   }
 }
 
-# Time one mode as sign-off does, on the given SPEF
-proc eco_time { mode spef } {
+# Constrain one mode as sign-off does: the built tree's propagated clocks, on-chip variation,
+# recovery, removal and gated-clock checks
+proc eco_constrain { mode } {
   source $::env(LAYER_PARASITICS_FILE)
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_[string toupper $mode]_SDC)
@@ -32,6 +33,11 @@ proc eco_time { mode spef } {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+}
+
+# Time one mode as sign-off does, on the given SPEF
+proc eco_time { mode spef } {
+  eco_constrain $mode
   set file [open $spef]
   set divider /
   while { [gets $file line] >= 0 } {

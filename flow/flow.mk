@@ -100,7 +100,7 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-apply eco-route eco-swap
+.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-whatif eco-apply eco-route eco-swap
 
 clock-tree: $(FLOW_WORK)/cts.odb
 global-route: $(FLOW_WORK)/grt.odb
@@ -227,6 +227,21 @@ eco-plan:
 # The clock session alone, on lists that an earlier eco-plan wrote
 eco-plan-clock:
 	$(ECO_CLOCK_SESSION)
+
+# What-if of the edits (eco-apply's 5_5_eco_placed against ECO_INPUT) at FF in func, before their
+# route: scripts/eco_whatif.py lists in 9_whatif.txt the hold endpoints that the edits take under
+# ECO_HOLD_MARGIN, for a second eco-apply with ECO_HOLD_EXTRA=$(ECO_LISTS)/9_whatif.txt.
+eco_whatif_session = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_whatif.tcl CORNER=BC ECO_CORNER=FF \
+	ECO_MODE=func ECO_TIMING=$(abspath $(ECO_TIMING)) WHATIF_DB=$(abspath $(FLOW_RESULTS))/$(1).odb \
+	WHATIF_SPEF=$(2) WHATIF_OUT=$(ECO_LISTS)/$(3) RUN_LOG_NAME_STEM=5_5_eco_$(basename $(3))
+eco-whatif:
+	$(call eco_whatif_session,$(ECO_INPUT),$(abspath $(ECO_TIMING))/parasitics/FF.spef,whatif_signoff.txt)
+	$(call eco_whatif_session,$(ECO_INPUT),,whatif_before.txt)
+	$(call eco_whatif_session,5_5_eco_placed,,whatif_after.txt)
+	python3 scripts/eco_whatif.py --signoff $(ECO_LISTS)/whatif_signoff.txt \
+	  --before $(ECO_LISTS)/whatif_before.txt --after $(ECO_LISTS)/whatif_after.txt \
+	  --margin $(ECO_HOLD_MARGIN) --planned $(ECO_LISTS)/6_plan_func.txt $(ECO_LISTS)/7_plan_shift.txt \
+	  --out $(ECO_LISTS)/9_whatif.txt
 
 # The session of the edits, and the route of the changed nets
 eco-apply:
