@@ -125,7 +125,7 @@ routing, DRC, LVS, electrical   clean (stale rows)  pass
 
 The two hold misses are g_entry[96].data_q[9] to g_entry[25].data_q[9]
 (-4.3 ps) and g_entry[79].data_q[59] to g_entry[76].data_q[23] (-0.3 ps), both
-at the SI pin. Worst paths: runs/eco-36-paths.txt.
+at the SI pin. Worst paths of signoff-36 were in runs/eco-36-paths.txt, replaced by runs/eco-37-paths.txt.
 
 Own scripts on eco-36: scan shift passed (8 chains), four-state passed, the
 SLVT share passed (4.91 % of 108,576 cells), the clock targets failed with the

@@ -83,11 +83,77 @@ attempt  outcome
          wires); no new cell stands within 5 um of it
 2        pass 0: 3,079 violations; stopped in pass 1 after 65 minutes in all
          on DRT-1231 at u_align.u_write_queue.g_entry[84].data_q[60]/SE
-3        running at the time of this record, with both nets freed from the
-         start
+3        both nets freed from the start; 0 violations in no pass: the router's
+         own count went 4,641 / 4,363 / 4,326 / 2,937 / 2,909 / 2,906 after
+         passes 0 to 5 (32, 31, 19, 19, 6 and 4 minutes), and passes 6 to 9 ran
+         no worker (0 s each) and left 2,906
 =======  ======================================================================
 
-Each stop costs the passes before it: the router finds a pin without an access
-point only when it rips up a net that kept its wires, which can happen in any
-pass. A pin-access check of the nets that keep their wires, before the first
-pass, is not written.
+12,843 s for the three attempts, peak 44.7 GB. Each stop costs the passes
+before it: the router finds a pin without an access point only when it rips
+up a net that kept its wires, which can happen in any pass. A pin-access check
+of the nets that keep their wires, before the first pass, is not written.
+
+The router's last count (its own report, 5_eco_drc.rpt) is 2,906 markers:
+M2 spacing 1,807, M1 spacing 557, shorts 174 (M2 to M7), end-of-line and cut
+spacing the rest. Its sources are the supply nets (653 each) and the two root
+clock nets that the clones changed and so freed: clknet_0_half_clk (330) and
+core_clk (112); the markers are spread over the die, not at the new cells.
+Sign-off's routing check runs the router's checker afresh with the technology
+LEF's rules and found 0 markers, 0 opens and 0 shorts, and the kit's deck found
+none on its 80 of 400 windows; the router's own 2,906 were not read one by one,
+and why its checker and sign-off's differ is not known.
+
+The final stage (`make final-stage`, 273 s at 12 threads) made the final
+database, GDS and layout picture.
+
+signoff-37
+----------
+
+`make signoff` at f29d851 with the routed databases held (`make -o`), 1,278 s
+at 12 threads, beside a rehearsal of CI (passed in 884 s). SIGNOFF OPEN, 26
+checks pass; open: slack and clocks.
+
+==============================  ==================  ==================
+figure                          signoff-36          signoff-37
+==============================  ==================  ==================
+setup func SS / TT / FF (ps)    +5.3 / +211.8 /     +6.7 / +211.1 /
+                                +237.8              +235.3
+setup shift SS (ps)             +4,305.8            +4,273.2
+hold SS / TT / FF, both modes   +19.4 / +7.1 /      +16.0 / +5.1 /
+(ps)                            -4.3                -1.8
+hold FF endpoints               2 (-0.0046 ns)      7 (-0.0053 ns)
+clock slew at TT                75.9 ps, 5 pins     60.07 ps, 3 pins
+routing, LVS, kit deck          clean               clean
+clk_core insertion SS / FF      501.7 / 322.7 ps    543.4 / 335.4 ps
+clk_core skew SS / FF           99.2 / 85.9 ps      99.1 / 81.5 ps
+clk_half insertion SS / FF      461.5 / 280.3 ps    506.3 / 304.6 ps
+clk_quarter insertion SS / FF   463.5 / 270.9 ps    498.9 / 282.5 ps
+crossings core-half, -quarter   60.6 / 44.7 ps      60.5 / 42.9 ps
+(SS)
+SLVT share                      4.91 % of 108,576   4.92 % of 108,592
+IR drop VDD / VSS, power        2.54 / 2.39 %,      2.54 / 2.39 %,
+                                57.7 mW             57.8 mW (estimate)
+utilization (routed)            60.2 %              60.2 %
+==============================  ==================  ==================
+
+The hold buffers cleared the 2 scan hops and the 11 others planned. The 7
+misses are new: the worst, u_align.w1_data_q[22] to g_entry[72].data_q[22] at
+D (-1.8 ps), had 6.7 ps; the what-if on placement wires had put it at +3.1 ps
+(a 3.6 ps loss), and it lost 8.5 ps. The clone for the half divider flop hangs
+on core_clk, the core root mux's net, so that net lost its wires and was routed
+again out to the clone, 72 um west of the mux: the core root mux's output went
+from 159.5 to 190.1 ps at SS, and every clk_core and divided-clock insertion rose by 12 to
+45 ps. The clocks' slew misses that the clones aimed at are gone (the divider
+flop, port_data_q[11], [13] and [8]); three ingress registers on
+clknet_2_0_0_half_clk, which the ECO left as it was at 59.6 ps, now read
+60.07 ps.
+
+Own scripts: scan shift passed (8 chains of 2,738 to 2,741 flops), the SLVT
+share passed (4.92 %), the floorplan check failed on utilization only (60.2 %
+against 48 to 60 %), the clock targets failed as before (the figures above).
+
+What follows for the next round: a clock fix that leaves the root nets as they
+are (a buffer behind the slow leaf net, not a clone on its parent), the three
+ingress registers' net in the clock list, and hold buffers for the 7 new
+misses; `make eco-whatif` now times such edits before the route.

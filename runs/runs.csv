@@ -61,3 +61,5 @@ eco-37-plan,2026-12-25,d870995,ECO plan on eco-36 (8 STA sessions on signoff-36'
 eco-37-apply,2026-12-25,55046b5,ECO edits on eco-36 (13 hold buffers incl. 1 from a hand list; 3 clock clones three quarters of the way to their far loads; 34 nets freed) in 109 s; on signoff-36 SPEF with new nets unextracted setup SS +5.3 ps and hold SS +14.7 ps,,,,,,,
 eco-37-route-1,2026-12-25,55046b5,ECO route attempt 1 at 12 threads: stopped in pass 0 after 35 min on DRT-1231 (a pin of a net that kept its wires),,,,,,,
 eco-37-route-2,2026-12-25,55046b5,ECO route attempt 2: pass 0 3079 violations; stopped in pass 1 after 65 min on DRT-1231,,,,,3079,,
+eco-37-route-3,2026-12-25,55046b5,ECO route attempt 3 with both DRT-1231 nets freed: router's count 2906 after pass 5 and passes 6 to 9 idle; 12843 s for the three attempts; sign-off's checker finds 0; final stage 273 s,,,,,2906,,
+signoff-37,2026-12-25,f29d851,make signoff on eco-37 (SIGNOFF OPEN: slack clocks),6.7,0,-1.8,0,0,16948.2,108592
