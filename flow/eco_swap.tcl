@@ -1,7 +1,7 @@
 # Vt swaps alone on the routed database
 # The kit's Vt flavours of a cell differ only in their implant layer, so a swap keeps every pin
 # and wire, and fill stays as it is: the database goes to the final stage with no new route.
-# This applies the plan's swap lists (flow/eco_vt.tcl) and nothing else.
+# This applies the plan's swap lists (flow/eco_vt.tcl) and the lists named by ECO_SWAP_EXTRA, and nothing else.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] eco_common.tcl]

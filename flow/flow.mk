@@ -194,12 +194,15 @@ ECO_SWAP_LISTS = $(addprefix $(ECO_LISTS)/,1_hold_func.txt 2_hold_shift.txt 3_se
 # ECO_HOLD_EXTRA names more hold lists ("pin hold" lines), for endpoints that the clock edits
 # take under the margin (runs/eco-37-hold.txt).
 ECO_HOLD_EXTRA ?=
+# ECO_SWAP_EXTRA names more swap lists ("instance vt" lines), applied after the plan's
+# (runs/eco-38-swaps.txt).
+ECO_SWAP_EXTRA ?=
 # Hold buffers go only where setup at SS keeps ECO_HOLD_SETUP_MIN ps; a clock net's far loads are
 # those over ECO_CLOCK_REACH um (Manhattan) from its driver, in groups of ECO_CLOCK_GROUP. The new
 # clock driver stands three quarters of the way to its loads: halfway, eco-33's clock cells left
 # 50 to 60 um to their far loads and 69 to 76 ps at TT (signoff-36).
 FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl CORNER=WC ECO_CORNER=SS ECO_INPUT=$(ECO_INPUT) \
-	ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS)" \
+	ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS) $(ECO_SWAP_EXTRA)" \
 	ECO_HOLD_PLANS="$(ECO_LISTS)/6_plan_func.txt $(ECO_LISTS)/7_plan_shift.txt $(ECO_HOLD_EXTRA)" \
 	ECO_SLEW_PLANS="$(ECO_LISTS)/4_slew_ss.txt $(ECO_LISTS)/5_slew_ff.txt" ECO_CLOCK_PLANS=$(ECO_LISTS)/8_clock.txt \
 	ECO_DRC_REPORT=$(ECO_DRC_REPORT) ECO_HOLD_SETUP_MIN=40 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
@@ -253,7 +256,7 @@ eco-route:
 # The plan's Vt swaps alone on the routed database, with no other edit and no route
 eco-swap:
 	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl CORNER=WC ECO_CORNER=SS ECO_INPUT=$(ECO_INPUT) \
-	  ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS)" ECO_OUTPUT=5_5_eco_swap RUN_LOG_NAME_STEM=5_5_eco_swap
+	  ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS) $(ECO_SWAP_EXTRA)" ECO_OUTPUT=5_5_eco_swap RUN_LOG_NAME_STEM=5_5_eco_swap
 
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_route.tcl \
   flow/eco_common.tcl $(MACRO_VIEWS)
