@@ -59,6 +59,19 @@ foreach file [list $database $constraints {*}$libraries {*}$parasitics] {
   }
 }
 
+# The flow's Liberty list has the LVT and SLVT cells only; the ECO's swaps put RVT cells in the
+# design, whose views stand beside the LVT ones under the same date. Without them an RVT register
+# has no timing view and drops out of the sinks.
+foreach library $libraries {
+  set rvt [string map {_LVT_ _RVT_} $library]
+  if { $rvt ne $library && [lsearch -exact $libraries $rvt] < 0 } {
+    if { ![file readable $rvt] } {
+      give_up "cannot read $rvt"
+    }
+    lappend libraries $rvt
+  }
+}
+
 # Load one corner
 puts "$tag: reading [llength $libraries] Liberty files"
 foreach library $libraries {
@@ -66,6 +79,25 @@ foreach library $libraries {
 }
 puts "$tag: reading $database"
 read_db $database
+
+# Every standard cell must have a timing view, or its registers would drop out unseen
+set unseen {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" && ![string match CORE_* [$master getType]] } {
+    continue
+  }
+  if { [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match {TAPCELL*} [$master getName]]
+       || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]] } {
+    continue
+  }
+  if { [llength [get_lib_cells -quiet */[$master getName]]] == 0 } {
+    dict incr unseen [$master getName]
+  }
+}
+if { [dict size $unseen] > 0 } {
+  give_up "no timing view for [dict size $unseen] cell types: [lrange [dict keys $unseen] 0 4]"
+}
 puts "$tag: reading $constraints"
 read_sdc $constraints
 source flow/setup.tcl
