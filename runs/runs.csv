@@ -63,3 +63,7 @@ eco-37-route-1,2026-12-25,55046b5,ECO route attempt 1 at 12 threads: stopped in 
 eco-37-route-2,2026-12-25,55046b5,ECO route attempt 2: pass 0 3079 violations; stopped in pass 1 after 65 min on DRT-1231,,,,,3079,,
 eco-37-route-3,2026-12-25,55046b5,ECO route attempt 3 with both DRT-1231 nets freed: router's count 2906 after pass 5 and passes 6 to 9 idle; 12843 s for the three attempts; sign-off's checker finds 0; final stage 273 s,,,,,2906,,
 signoff-37,2026-12-25,f29d851,make signoff on eco-37 (SIGNOFF OPEN: slack clocks),6.7,0,-1.8,0,0,16948.2,108592
+eco-38-plan,2026-12-25,f29d851,ECO plan on eco-37 (8 STA sessions on signoff-37's SPEF at 4 threads in 492 s; 110 cells to RVT; 2 endpoints left at -1.83 ps),6.7,0,-1.8,,,,
+eco-38,2026-12-25,3c26be4,eco-37's route with the plan's 110 RVT swaps and 14 by hand (make eco-swap) and the final stage (277 s),,,,,0,,
+signoff-38,2026-12-25,3c26be4,make signoff on eco-38 (SIGNOFF FAIL: slack and clocks only on their stale pending rows),6.7,0,1.0,0,0,16948.2,108592
+signoff-39,2026-12-25,3fae46b,make signoff on eco-38 with no pending row (SIGNOFF PASS; own clock targets and floorplan utilization fail),6.7,0,1.0,0,0,16948.2,108592

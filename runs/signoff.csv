@@ -6,10 +6,10 @@ agadez_sdm,core_area_um2,36578.3
 agadez_sdm,die_area_um2,38295.2
 agadez_sdm,excepted_endpoints,190
 agadez_sdm,exceptions,15
-agadez_sdm,hold_slack_ns,-0.001828
+agadez_sdm,hold_slack_ns,0.001045
 agadez_sdm,max_delays_ns,0.941176
 agadez_sdm,period_ns,0.941176
-agadez_sdm,power_mw,57.7874
+agadez_sdm,power_mw,57.785
 agadez_sdm,setup_slack_ns,0.006699
 agadez_sdm,synth_cells,91247
 agadez_sdm,timed_endpoints,91123
