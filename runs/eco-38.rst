@@ -35,7 +35,7 @@ SLVT share 4.92 % passed, the floorplan check failed on utilization only
 (60.2 %), and the clock targets failed as in signoff-37. They counted 20,795
 clk_core and 31 clk_half sinks, 45 and 11 fewer than in signoff-37: the
 script read only the flow's Liberty list, which has no RVT views, so every RVT
-register dropped out of the sinks unseen (477 of them already before eco-38).
+register dropped out of the sinks unseen (signoff-37's counts were short too).
 The script now reads the RVT views too and fails on a standard cell without a
 view (3fae46b).
 
