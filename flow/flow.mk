@@ -134,11 +134,14 @@ $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl
 
 # The detailed router stops after pass ROUTE_LAST_PASS (numbered from 0), violations or not, or
 # earlier once none are left. On route-23 the first four passes took 46, 69, 67 and about 40
-# minutes at 8 threads and left 44,306, 8,780, 7,068 and 370 violations. On route-25 the fifth
-# pass took 18 minutes and left 83, and the sixth took over 21, so the later passes cost a
-# quarter to a half of the first each; six of them add about two hours. The kit's 64 would not end within a working session if the count stalled. The
-# violations left are sign-off's routing and DRC misses.
-ROUTE_LAST_PASS ?= 9
+# minutes at 8 threads and left 44,306, 8,780, 7,068 and 370 violations. At 12 threads eco-31's
+# whole route reached pass 4 in 13,301 s with 70 left; on route-25 the fifth pass took 18 minutes
+# and left 83, and the sixth took over 21, so the count stalls near 80 while each later pass costs
+# a quarter hour or more. Pass 4 keeps the whole route, and with it `make signoff` from a clean
+# checkout, inside a working session. The violations left are sign-off's routing and DRC misses,
+# which the ECO route's own passes (ECO_ROUTE_LAST_PASS) repair when the ECO round routes.
+ROUTE_LAST_PASS ?= 4
+ECO_ROUTE_LAST_PASS ?= 9
 
 $(FLOW_WORK)/route.odb: $(FLOW_WORK)/grt.odb
 	@echo "flow: detailed route, passes 0 to $(ROUTE_LAST_PASS)"
@@ -209,7 +212,7 @@ FLOW_ECO = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl CORNER=WC EC
 	ECO_SPLIT_FANOUT=8 ECO_SPLIT_GROUP=12 ECO_SPLIT_BUFFER=BUFx4f_ASAP7_75t_SL \
 	ECO_CLOCK_REACH=30 ECO_CLOCK_GROUP=3 ECO_CLOCK_BUFFER=BUFx12_ASAP7_75t_SL ECO_CLOCK_SHARE=0.75
 FLOW_ECO_ROUTE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl CORNER=WC \
-	ECO_ROUTE_LAST_PASS=$(ROUTE_LAST_PASS) ECO_ROUTE_ATTEMPTS=4
+	ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) ECO_ROUTE_ATTEMPTS=4
 
 # The plan's sessions, in order; each applies the lists before it
 # eco_session: ORFS corner, sign-off corner, mode, phase, margin (ps), lists applied, list written
@@ -258,16 +261,31 @@ eco-swap:
 	$(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl CORNER=WC ECO_CORNER=SS ECO_INPUT=$(ECO_INPUT) \
 	  ECO_TIMING=$(abspath $(ECO_TIMING)) ECO_SWAPS="$(ECO_SWAP_LISTS) $(ECO_SWAP_EXTRA)" ECO_OUTPUT=5_5_eco_swap RUN_LOG_NAME_STEM=5_5_eco_swap
 
+# The ECO round of `make final` (and so of `make signoff`): ECO_ROUND = swap makes the plan's Vt
+# swaps alone (make eco-swap), which keep every footprint and pin and need no new wires; ECO_ROUND
+# = route also buffers hold endpoints, splits nets and clones slow clock drivers, and routes the
+# changed nets (make eco-apply, make eco-route). The route alone took 10,610 to 14,120 s at 12
+# threads (eco-33, eco-35, eco-37), so with it the chain from a clean checkout is longer than a
+# working session, and swap is the default.
+ECO_ROUND ?= swap
+ifeq ($(filter swap route,$(ECO_ROUND)),)
+$(error ECO_ROUND is '$(ECO_ROUND)'; it must be swap or route)
+endif
+ECO_ROUND_STEPS = $(if $(filter route,$(ECO_ROUND)),\
+	$(MAKE) --no-print-directory eco-apply && $(MAKE) --no-print-directory eco-route && \
+	cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb,\
+	$(MAKE) --no-print-directory eco-swap && \
+	cp $(FLOW_RESULTS)/5_5_eco_swap.odb $(FLOW_RESULTS)/5_route.odb)
+
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_route.tcl \
-  flow/eco_common.tcl $(MACRO_VIEWS)
-	@echo "flow: ECO on the routed database"
+  flow/eco_swap.tcl flow/eco_common.tcl $(MACRO_VIEWS)
+	@echo "flow: ECO on the routed database ($(ECO_ROUND))"
 	@start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --only slack -D build=$(BUILD) -j $(THREADS) --out $(ECO_TIMING); \
 	test -f $(ECO_TIMING)/parasitics/SS.spef && test -f $(ECO_TIMING)/parasitics/FF.spef && \
 	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/$(ECO_INPUT).odb && \
-	$(MAKE) --no-print-directory eco-plan && $(MAKE) --no-print-directory eco-apply && \
-	$(MAKE) --no-print-directory eco-route && \
-	cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	$(MAKE) --no-print-directory eco-plan && \
+	$(ECO_ROUND_STEPS) && \
 	$(FLOW_FINAL) && \
 	cp $(FLOW_RESULTS)/6_final.odb $@ && \
 	echo "flow: ECO and final stage took $$(( $$(date +%s) - start )) s"
