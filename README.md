@@ -6,7 +6,7 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 ## State
 
-This is the first full pass, taken to GDS and through the whole sign-off. **`signoff` passes** on the routed design: signoff-39 (`make signoff` at 3fae46b with the routed databases held, `make -o`) judged eco-38 and ended in SIGNOFF PASS, 28 checks passed, none pending. eco-38 is the ECO in place on eco-31's routed database in four rounds, each planned on the sign-off SPEF of the round before: eco-33's 829 Vt swaps, 50 hold buffers, 22 slew-split buffers and 8 clock cells, routed again as eco-35; eco-36's 201 Vt swaps; eco-37's 13 hold buffers and 3 clock clones, routed by the ECO route; and eco-38's 124 Vt swaps (runs/eco-33.rst, runs/eco-35.rst, runs/eco-37.rst, runs/eco-38.rst). The issue's "`make signoff` from a clean checkout in one go" has not run: these rounds were made in steps in one build folder, and one whole route and one ECO route alone take more than a working session. The project's own clock targets (insertion delay at SS, clk_core skew) and the floorplan check's utilization band fail. The RTL is frozen at commit cce4547 (see below).
+This is the first full pass, taken to GDS and through the whole sign-off. The design is **not signed off**: that needs one `make signoff` from a clean checkout that ends in SIGNOFF PASS with the own scripts passing, and the own clock-target script and the floorplan check's utilization band fail (rows `clock-targets` and `layout-floorplan` in signoff/pending). The best routed database is eco-38, on which `signoff` passes: signoff-39 (`make signoff` at 3fae46b with the routed databases held, `make -o`) ended in SIGNOFF PASS, 28 checks passed, with no sign-off row pending. eco-38 is the ECO in place on eco-31's routed database in four rounds, each planned on the sign-off SPEF of the round before: eco-33's 829 Vt swaps, 50 hold buffers, 22 slew-split buffers and 8 clock cells, routed again as eco-35; eco-36's 201 Vt swaps; eco-37's 13 hold buffers and 3 clock clones, routed by the ECO route; and eco-38's 124 Vt swaps (runs/eco-33.rst, runs/eco-35.rst, runs/eco-37.rst, runs/eco-38.rst). These rounds were made in steps in one build folder, with hand lists in two of them, so `make signoff` does not rebuild eco-38. The RTL is frozen at commit cce4547 (see below).
 
 Figures come from signoff-39 and its own scripts (clock targets on sign-off's extracted wires, SLVT share, scan shift, four-state, floorplan check), unless a row names another run. Figures that rest on the macros' typical-only views (power, IR drop and the macros' timing at SS and FF) are estimates.
 
@@ -52,7 +52,7 @@ Closed:
 - Static IR drop within 3 % on the routed design: 2.54 % on VDD and 2.39 % on VSS (estimate) with each macro at 2 mW from `make macro-views` (signoff-39).
 - CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench` (the bench with the bound bank-read check), mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
 
-Open (nothing is pending in sign-off; these are the issue's unmet items, the project's own failing checks and the weaknesses found):
+Open (signoff/pending holds the own scripts' two misses; below are the issue's unmet items, those misses and the weaknesses found):
 
 - `make signoff` has not yet run from a clean checkout in one go: run-25's stages were made in one build folder from synthesis at 5d17f47, and the ECO rounds eco-33 to eco-38 were planned on the sign-off SPEF of the round before and routed in steps (`make signoff` itself does one ECO round). The chain is one whole route (three and a half to four hours at 12 threads) and the ECO route of its changed nets (three to four hours, longer when DRT-1231 stops it), more than a working session.
 - Hold at FF (signoff-39) is met by +1.0 ps and clock slew at TT by 0.63 ps: little margin for any later change. eco-38's last two hold fixes and the slew fix are Vt swaps listed by hand (runs/eco-38-swaps.txt) from STA sessions of our own, since the plan has no rule that moves capture registers or a slow net's registers to RVT.
@@ -78,13 +78,13 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | command | what it does |
 |---|---|
 | `make check` | the test command that CI runs: sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state reset check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check |
-| `make signoff` | the flow to GDS, then the whole sign-off and the own scan-shift, four-state, clock-target, SLVT and floorplan scripts on the layout |
+| `make signoff THREADS=12` | the flow to GDS, then the whole sign-off and the own scan-shift, four-state, clock-target, SLVT and floorplan scripts on the layout; from a clean checkout about five hours at 12 threads with the default swap-only ECO round, most of it the detailed route to pass 4 (`ROUTE_LAST_PASS`), which peaks near 43 GB |
 | `make bench` | the ten testbench runs in Verilator, with their times and figures |
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lint`, `make rtl-synth-check` | Verilator lint and a generic synthesis of the top |
 | `make synth`, `make floorplan`, `make place`, `make detail-place`, `make place-repair`, `make clock-tree`, `make global-route`, `make detail-route`, `make final` | the flow by stage, each saving a database under `build/flow/` |
-| `make final` | the final stage on the routed database, then the ECO in place: sign-off's slack check on it, sessions of one corner and mode each on sign-off's SPEF that move hold-critical cells to RVT and setup-critical cells and weak drivers to SLVT (flow/eco_vt.tcl), one session that makes the swaps, buffers the hold endpoints still short, splits nets still over the slew limit and gives slow clock nets a second driver (flow/eco_apply.tcl), a detailed route of the changed nets among the wires that stay (flow/eco_route.tcl), and the final stage again |
+| `make final` | the final stage on the routed database, then one ECO round in place: sign-off's slack check on it, sessions of one corner and mode each on sign-off's SPEF that move hold-critical cells to RVT and setup-critical cells and weak drivers to SLVT (flow/eco_vt.tcl), then with `ECO_ROUND=swap` (the default) the swaps alone (flow/eco_swap.tcl), or with `ECO_ROUND=route` one session that makes the swaps, buffers the hold endpoints still short, splits nets still over the slew limit and gives slow clock nets a second driver (flow/eco_apply.tcl) and a detailed route of the changed nets among the wires that stay (flow/eco_route.tcl, three to four hours at 12 threads); and the final stage again |
 | `make eco-plan`, `make eco-apply`, `make eco-route`, `make eco-swap`, `make final-stage` | the ECO in place by step (give `ECO_INPUT`, `ECO_TIMING`, `ECO_LISTS` to run it on another routed database), the plan's Vt swaps alone, and the final stage alone |
 | `make macro-views` | copies of the macros' Liberty views without their placeholder power tables, for sign-off's power and IR checks (every sign-off target makes them) |
 | `make scan-shift`, `make four-state`, `make clock-targets`, `make slvt-share` | the own checks on their own (give `SCAN_NETLIST` or `CLOCK_DB`) |
