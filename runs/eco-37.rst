@@ -157,3 +157,35 @@ What follows for the next round: a clock fix that leaves the root nets as they
 are (a buffer behind the slow leaf net, not a clone on its parent), the three
 ingress registers' net in the clock list, and hold buffers for the 7 new
 misses; `make eco-whatif` now times such edits before the route.
+
+The router's last count, read later
+-----------------------------------
+
+The router's last report of eco-37's ECO route (5_eco_drc.rpt, 2,906 markers
+after pass 5, passes 6 to 9 idle) was read marker by marker against the
+database's non-default rules (725 clock nets carry the tree's rules, which
+double the spacing: 36 nm on M1 to M3, 48 on M4 and M5, 64 on M6 and M7).
+The markers' boxes were compared with each layer's minimum spacing (18, 24
+and 32 nm); a box's smaller side only approximates the gap.
+
+==========================================================  =======
+markers of the router's last report                         count
+==========================================================  =======
+metal spacing on a rule net, box at least the layer's       2,503
+minimum spacing
+metal spacing on a rule net, box under it                   123
+shorts on a rule net                                        98
+other kinds on a rule net (end-of-line, cut spacing, cut    96
+short)
+shorts with one of eco-33's clock nets (no rule)            35
+other kinds with one of eco-33's clock nets                 29
+markers with neither                                        22
+==========================================================  =======
+
+So 2,503 markers read as breaks of the tree's doubled spacing rather than of a
+layer's own rule; sign-off's run of the same checker on the written
+database reported none of them. Why the router left its passes 6 to 9 idle with them, and
+what the other 403 markers (153 of them shorts) are, was not found: they were
+counted, not read one by one; on the written database sign-off's checker
+found no marker, open or short, LVS found no short, and the kit's deck, on
+its 80 of 400 windows, found nothing (signoff-37).

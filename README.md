@@ -44,7 +44,7 @@ Closed:
 - The bit-exact reference model with its own tests, the case generator and ten generated cases.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. The bench, coverage, mutants, size check, equivalence, RTL match and gate-level simulation of the synthesized and the final netlist pass in sign-off.
 - Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, stitched by location and ordered again on the built tree, placement repair with 20 % slew and capacitance margins, SLVT clock trees with the dividers tapped where the divided leaves meet the core leaves, hold repair per corner and mode, global routing that leaves more of M2 and M3 to the pins, detailed routing up to pass 9, and an ECO in place on the routed database, planned one corner and mode at a time on sign-off's own SPEF: Vt swaps for hold (RVT) and setup and weak drivers (SLVT), which need no new wires, then hold buffers, slew splits and second drivers for slow clock nets, and a route of only the changed nets among the wires that stay.
-- Routing, DRC and LVS clean on the routed design (signoff-35 on eco-35, signoff-37 to signoff-39 on eco-37 and eco-38): sign-off's routing check, the kit's deck (80 of 400 windows, as in every run) and LVS found none. On eco-35 the router's own count ended at 0 too; on eco-37 it ended at 2,906, which sign-off's run of the same checker does not find (runs/eco-37.rst).
+- Routing, DRC and LVS clean on the routed design (signoff-35 on eco-35, signoff-37 to signoff-39 on eco-37 and eco-38): sign-off's routing check, the kit's deck (80 of 400 windows, as in every run) and LVS found none. On eco-35 the router's own count ended at 0 too; on eco-37 it ended at 2,906, which sign-off's run of the same checker does not find; 2,503 of them are spacing markers on clock nets that carry the tree's doubled-spacing rule, at gaps of at least the layer's own minimum, and the other 403 (153 shorts) were counted, not read one by one (runs/eco-37.rst).
 - Sign-off: SIGNOFF PASS on the routed design (signoff-39 on eco-38, routed databases held), with no pending row.
 - Setup and hold at every corner in both modes (signoff-39: setup func +6.7 ps at SS, hold +1.0 ps at FF), by the ECO rounds' Vt swaps and hold buffers; clock slew within 60 ps at TT (59.37 ps), by eco-37's clock clones and eco-38's RVT registers on clknet_2_0_0_half_clk.
 - Signal slew and capacitance within the limits at every corner in both modes (signoff-35), by the ECO's splits of four high-fanout nets and its SLVT drivers.
