@@ -71,3 +71,25 @@ clk_quarter 498.9 / 282.5 ps against 420; crossings 60.5 and 42.9 ps at SS
 orders, SLVT share passed, and the floorplan check failed on utilization only
 (60.2 % against 48 to 60 %); `make signoff` exits 1 on the clock targets and
 the floorplan check. Worst paths: runs/eco-38-paths.txt.
+
+`make eco-whatif` on eco-38's plan, as a full round
+---------------------------------------------------
+
+The what-if ran as a make target for the first time, on eco-37's route with
+eco-38's lists and signoff-37's SPEF, at 3 threads beside another run:
+`make eco-apply` (107 s) made the round that eco-38's plan asks for when it
+is routed (its 124 Vt swaps with the hand list, 11 hold buffers at the
+plan's endpoints and one BUFx8 clone for 6 loads of clknet_2_0_0_half_clk),
+and `make eco-whatif` (188 s) timed the three dumps of 67,604 endpoints at FF
+in func. It listed no endpoint for a hold buffer: no endpoint that the edits
+took more than 1 ps worse came under 3 ps.
+
+It also showed a fault in scripts/eco_whatif.py: an untimed check reads INF in
+the dumps, INF less INF gave NaN, and a NaN in the list broke its sorting,
+so the printed worst predicted hold named 2.80 ps where 2.45 ps was the worst
+(g_entry[38].data_q[7] at D, 0.60 ps worse with the edits; not listed, since
+the edits moved it by less than 1 ps). The listed endpoints did not depend on
+the order. The script now leaves out, and counts, a check that is INF in all
+three timings (22,168 for hold, 22,155 for setup here) and fails on one that
+is INF in some of them only: with one endpoint's INF hold set to 5.0 in the
+after-edits dump it exited 1 and named the endpoint.

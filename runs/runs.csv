@@ -67,3 +67,4 @@ eco-38-plan,2026-12-25,f29d851,ECO plan on eco-37 (8 STA sessions on signoff-37'
 eco-38,2026-12-25,3c26be4,eco-37's route with the plan's 110 RVT swaps and 14 by hand (make eco-swap) and the final stage (277 s),,,,,0,,
 signoff-38,2026-12-25,3c26be4,make signoff on eco-38 (SIGNOFF FAIL: slack and clocks only on their stale pending rows),6.7,0,1.0,0,0,16948.2,108592
 signoff-39,2026-12-25,3fae46b,make signoff on eco-38 with no pending row (SIGNOFF PASS; own clock targets and floorplan utilization fail),6.7,0,1.0,0,0,16948.2,108592
+eco-38-whatif,2026-12-25,173e9eb,make eco-apply and make eco-whatif on eco-37's route with eco-38's plan as a routed round (124 swaps; 11 hold buffers; 1 clock clone) at 3 threads: 107 s and 188 s; 67604 endpoints; none listed for a hold buffer; worst predicted hold at FF +2.45 ps,,,2.45,,,,

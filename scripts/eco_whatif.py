@@ -7,10 +7,14 @@ on sign-off's SPEF (--signoff), and before and after the edits on placement wire
 placement-wire timings. Endpoints whose predicted hold slack is under --margin and whose hold
 the edits made worse by more than --moved ps are written as "pin hold" lines (--out), leaving
 out those that the lists named by --planned already buffer. Setup is reported the same way.
-Exits 1 on a missing or unreadable dump, or when the timings share no endpoint.
+An untimed check reads INF: an endpoint whose hold or setup is INF in all three timings is left
+out of that check and counted.
+Exits 1 on a missing or unreadable dump, when the timings share no endpoint, or when a check is
+INF in some of the three timings and not in the others.
 """
 
 import argparse
+import math
 import sys
 
 
@@ -64,27 +68,36 @@ def main():
     if not common:
         print(f"{args.tag}: the three timings share no endpoint", file=sys.stderr)
         return 1
-    rows = []
+    rows, untimed, mixed = {0: [], 1: []}, {0: 0, 1: 0}, []
     for pin in common:
-        hold_change = after[pin][0] - before[pin][0]
-        setup_change = after[pin][1] - before[pin][1]
-        rows.append((signoff[pin][0] + hold_change, signoff[pin][1] + setup_change,
-                     hold_change, setup_change, pin))
-    listed = [row for row in rows
-              if row[0] < args.margin and row[2] < -args.moved and row[4] not in planned]
+        for check in (0, 1):
+            values = (signoff[pin][check], before[pin][check], after[pin][check])
+            infinite = [math.isinf(value) for value in values]
+            if all(infinite):
+                untimed[check] += 1
+            elif any(infinite):
+                mixed.append(f"{pin} {('hold', 'setup')[check]} {values}")
+            else:
+                change = values[2] - values[1]
+                rows[check].append((values[0] + change, change, pin))
+    if mixed:
+        print(f"{args.tag}: {len(mixed)} checks are INF in some timings only, first: {mixed[0]}",
+              file=sys.stderr)
+        return 1
+    listed = [row for row in rows[0]
+              if row[0] < args.margin and row[1] < -args.moved and row[2] not in planned]
     listed.sort()
     with open(args.out, "w") as handle:
         handle.write(f"# {args.tag}: hold under {args.margin} ps after the edits, moved by more "
                      f"than {args.moved} ps (scripts/eco_whatif.py)\n")
         for row in listed:
-            handle.write(f"{row[4]} hold\n")
-    print(f"{args.tag}: {len(common)} endpoints in all three timings")
-    print(f"{args.tag}: worst predicted hold (ps), with the edits' change:")
-    for row in sorted(rows)[:10]:
-        print(f"  {row[0]:8.2f}  {row[2]:+7.2f}  {row[4]}")
-    print(f"{args.tag}: worst predicted setup (ps), with the edits' change:")
-    for row in sorted(rows, key=lambda row: row[1])[:5]:
-        print(f"  {row[1]:8.2f}  {row[3]:+7.2f}  {row[4]}")
+            handle.write(f"{row[2]} hold\n")
+    print(f"{args.tag}: {len(common)} endpoints in all three timings; untimed (INF) in all "
+          f"three: {untimed[0]} for hold, {untimed[1]} for setup")
+    for check, name, count in ((0, "hold", 10), (1, "setup", 5)):
+        print(f"{args.tag}: worst predicted {name} (ps), with the edits' change:")
+        for row in sorted(rows[check])[:count]:
+            print(f"  {row[0]:8.2f}  {row[1]:+7.2f}  {row[2]}")
     print(f"{args.tag}: {len(listed)} endpoints listed for a hold buffer in {args.out}")
     return 0
 

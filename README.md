@@ -57,7 +57,7 @@ Open (signoff/pending holds the own scripts' two misses; below are the issue's u
 - `make signoff` has not yet run from a clean checkout in one go: run-25's stages were made in one build folder from synthesis at 5d17f47, and the ECO rounds eco-33 to eco-38 were planned on the sign-off SPEF of the round before and routed in steps (`make signoff` itself does one ECO round). The chain is one whole route (three and a half to four hours at 12 threads) and the ECO route of its changed nets (three to four hours, longer when DRT-1231 stops it), more than a working session.
 - Hold at FF (signoff-39) is met by +1.0 ps and clock slew at TT by 0.63 ps: little margin for any later change. eco-38's last two hold fixes and the slew fix are Vt swaps listed by hand (runs/eco-38-swaps.txt) from STA sessions of our own, since the plan has no rule that moves capture registers or a slow net's registers to RVT.
 - eco-37 (runs/eco-37.rst): the ECO route stops with DRT-1231 when it rips up a net that kept its wires and one of that net's pins has no access point (eco-37: twice, in pass 0 after 35 minutes and in pass 1 after 65); each stop costs the passes before it, and no check before the first pass finds such pins.
-- The ECO plan lists hold endpoints before the clock edits that follow it: a clone that brings a register's clock earlier takes slack from the scan hop that the register launches (eco-37: port_data_q[8] to port_data_q[12], from +10.1 to -0.02 ps at FF on placement wires), so such endpoints were added by hand for eco-37 (`ECO_HOLD_EXTRA`, runs/eco-37-hold.txt) from a what-if run as STA sessions by hand. `make eco-whatif` (flow/eco_whatif.tcl, scripts/eco_whatif.py) now does that what-if; the script ran on those sessions' dumps, the make target has not run. The what-if put the worst of signoff-37's new misses at +3.1 ps; on the route it lost 8.5 ps, not 3.6, so placement wires underrate a rerouted root net.
+- The ECO plan lists hold endpoints before the clock edits that follow it: a clone that brings a register's clock earlier takes slack from the scan hop that the register launches (eco-37: port_data_q[8] to port_data_q[12], from +10.1 to -0.02 ps at FF on placement wires), so such endpoints were added by hand for eco-37 (`ECO_HOLD_EXTRA`, runs/eco-37-hold.txt) from a what-if run as STA sessions by hand. `make eco-whatif` (flow/eco_whatif.tcl, scripts/eco_whatif.py) now does that what-if; it ran as a make target on eco-37's route with eco-38's plan as a routed round (188 s at 3 threads, none listed), which showed that an untimed check's INF gave NaN and disordered the printed worst list; the script now counts such checks and fails on one that is INF in some timings only (runs/eco-38.rst). `make final` does not call it: the what-if's list goes to a second `make eco-apply` by hand (`ECO_HOLD_EXTRA`). The what-if put the worst of signoff-37's new misses at +3.1 ps; on the route it lost 8.5 ps, not 3.6, so placement wires underrate a rerouted root net.
 - eco-37's clones hang on their driver's input net, so a clone of a tree buffer behind the root mux changed the root net core_clk, which lost its wires and was routed again: every clock's insertion rose by 12 to 45 ps. A clock fix that keeps root nets as they are is not written.
 - The detailed router: the whole route's first three passes leave about 46,000, 9,000 and 7,000 violations and take most of its time; the ECO route's first three visit the whole die although only the changed nets are routed. A schedule of our own without the ECO route's second and third passes took longer (eco-35: 14,120 s against 10,610 s) and is withdrawn.
 - The clock targets (signoff-39, extracted wires): clk_core insertion 543.4 ps at SS against 350 ps (501.7 ps in signoff-36), skew 99.1 ps at SS and 81.5 ps at FF against 80 ps, clk_half and clk_quarter insertion 506.0 and 498.9 ps at SS against 420 ps. The crossings meet 80 ps (60.5 and 42.9 ps at SS). Until 3fae46b the script read no RVT timing views and left the ECO's RVT registers out of the sinks (on eco-38: 20,795 clk_core and 31 clk_half sinks, against 21,324 and 42 with them); the figures barely moved when they came in. About 14,800 of the 21,300 core sinks sit behind 355 clock gates on a tree of their own, and the trunk to the centred root muxes costs about 100 ps; the trial cts-26 (a buffer after the core root mux and a tree repeater every 60 um) cut clk_core insertion at SS from 553 to 458 ps on placement wires but is not landed.
