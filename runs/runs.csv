@@ -68,3 +68,4 @@ eco-38,2026-12-25,3c26be4,eco-37's route with the plan's 110 RVT swaps and 14 by
 signoff-38,2026-12-25,3c26be4,make signoff on eco-38 (SIGNOFF FAIL: slack and clocks only on their stale pending rows),6.7,0,1.0,0,0,16948.2,108592
 signoff-39,2026-12-25,3fae46b,make signoff on eco-38 with no pending row (SIGNOFF PASS; own clock targets and floorplan utilization fail),6.7,0,1.0,0,0,16948.2,108592
 eco-38-whatif,2026-12-25,173e9eb,make eco-apply and make eco-whatif on eco-37's route with eco-38's plan as a routed round (124 swaps; 11 hold buffers; 1 clock clone) at 3 threads: 107 s and 188 s; 67604 endpoints; none listed for a hold buffer; worst predicted hold at FF +2.45 ps,,,2.45,,,,
+cts-41,2026-12-25,a789ea7+,clock tree alone with an SLVT core root mux driving a BUFx16f before the tree (trial; mux output 89.8 ps at SS against 198.2; clk_core insertion 584.1 ps; skew 150.2 ps; crossings fail; not landed),,,,,,,
