@@ -277,10 +277,14 @@ ECO_ROUND_STEPS = $(if $(filter route,$(ECO_ROUND)),\
 	$(MAKE) --no-print-directory eco-swap && \
 	cp $(FLOW_RESULTS)/5_5_eco_swap.odb $(FLOW_RESULTS)/5_route.odb)
 
+# Sign-off's slack check reads the macros' views from make macro-views. MACRO_VIEWS is defined in
+# scripts/macros.mk, which the Makefile includes after this file, so as a prerequisite here it was
+# empty: the release run from a clean checkout (run-40) stopped at this step without the views.
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_route.tcl \
-  flow/eco_swap.tcl flow/eco_common.tcl $(MACRO_VIEWS)
+  flow/eco_swap.tcl flow/eco_common.tcl
 	@echo "flow: ECO on the routed database ($(ECO_ROUND))"
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory macro-views && \
 	signoff run $(SIGNOFF_CONFIG) --only slack -D build=$(BUILD) -j $(THREADS) --out $(ECO_TIMING); \
 	test -f $(ECO_TIMING)/parasitics/SS.spef && test -f $(ECO_TIMING)/parasitics/FF.spef && \
 	cp $(FLOW_WORK)/route.odb $(FLOW_RESULTS)/$(ECO_INPUT).odb && \
