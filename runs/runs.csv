@@ -69,3 +69,6 @@ signoff-38,2026-12-25,3c26be4,make signoff on eco-38 (SIGNOFF FAIL: slack and cl
 signoff-39,2026-12-25,3fae46b,make signoff on eco-38 with no pending row (SIGNOFF PASS; own clock targets and floorplan utilization fail),6.7,0,1.0,0,0,16948.2,108592
 eco-38-whatif,2026-12-25,173e9eb,make eco-apply and make eco-whatif on eco-37's route with eco-38's plan as a routed round (124 swaps; 11 hold buffers; 1 clock clone) at 3 threads: 107 s and 188 s; 67604 endpoints; none listed for a hold buffer; worst predicted hold at FF +2.45 ps,,,2.45,,,,
 cts-41,2026-12-25,a789ea7+,clock tree alone with an SLVT core root mux driving a BUFx16f before the tree (trial; mux output 89.8 ps at SS against 198.2; clk_core insertion 584.1 ps; skew 150.2 ps; crossings fail; not landed),,,,,,,
+run-40,2026-12-26,a789ea7,make signoff THREADS=12 from a clean checkout: synthesis to the detailed route (pass 4: 70 violations; 10555 s) and the final stage; stopped at the ECO's slack check on missing macro views (12828 s),-99.5,-7647,-63.5,0,70,,
+signoff-40,2026-12-26,a4b80f5,make signoff resumed in the same clone and build from the ECO step (swap-only round: 1394 swaps; 2824 s): SIGNOFF FAIL (routing drc lvs slack clocks electrical); own clock targets and utilization fail,-9.2,-15.4,-55.1,0,33,16922.1,107819
+signoff-41,2026-12-26,a4b80f5+,sign-off of run-40's final database with run-40's pending rows (no --record): SIGNOFF OPEN; 23 checks pass; routing drc lvs slack clocks electrical open,-9.2,-15.4,-55.1,0,33,16922.1,107819
