@@ -58,7 +58,7 @@ Closed:
 
 Open (signoff/pending holds run-40's misses: slack, clocks, electrical, routing, drc and lvs from sign-off, and the own clock targets and utilization; below are those misses and the weaknesses found):
 
-- `make signoff` from a clean checkout gives a design that does not pass: its ECO round is Vt swaps alone, which leaves hold at FF (-8.6 ps) and in shift (-55.1 ps at SS), 49 clock pins and 50 signal pins over the slew limits, and the whole route's 33 markers and 3 shorts after pass 4 (runs/run-40.rst). The routed round (`ECO_ROUND=route`) adds the hold buffers, splits and clock clones and routes them with repair passes, but its route takes three to four hours on top of the five of run-40, more than a working session, and it has not run on run-40. It did not run in one go either: the first invocation stopped at the ECO step on a make prerequisite that expanded empty, which no earlier build showed, since their build folders had the macros' views from other targets.
+- `make signoff` from a clean checkout gives a design that does not pass: its ECO round is Vt swaps alone, which leaves hold at FF (-8.6 ps) and in shift (-55.1 ps at SS), 49 clock pins and 50 signal pins over the slew limits, and the whole route's 33 markers and 3 shorts after pass 4 (runs/run-40.rst). The routed round (`ECO_ROUND=route`) adds the hold buffers, splits and clock clones and routes them with repair passes, but its route takes three to four hours on top of run-40's 4.3, more than a working session, and it has not run on run-40. It did not run in one go either: the first invocation stopped at the ECO step on a make prerequisite that expanded empty, which no earlier build showed, since their build folders had the macros' views from other targets.
 - The best routed database, eco-38, was made in four ECO rounds in steps with two hand lists, and `make` does not rebuild it.
 - Hold at FF (signoff-39) is met by +1.0 ps and clock slew at TT by 0.63 ps: little margin for any later change. eco-38's last two hold fixes and the slew fix are Vt swaps listed by hand (runs/eco-38-swaps.txt) from STA sessions of our own, since the plan has no rule that moves capture registers or a slow net's registers to RVT.
 - eco-37 (runs/eco-37.rst): the ECO route stops with DRT-1231 when it rips up a net that kept its wires and one of that net's pins has no access point (eco-37: twice, in pass 0 after 35 minutes and in pass 1 after 65); each stop costs the passes before it, and no check before the first pass finds such pins.
@@ -78,7 +78,7 @@ The RTL was frozen at commit 5b4335d and is frozen again at commit cce4547. The 
 
 ## Using the repository
 
-You need the tools of this machine: `signoff` (the project's sign-off command), OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout, and Python 3. `build/` holds every result and is made anew by make. The design counts as signed off only when `signoff run signoff/agadez_sdm.toml` ends in SIGNOFF PASS.
+You need the tools of this machine: `signoff` (the project's sign-off command), OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout, and Python 3. `build/` holds every result and is made anew by make. The design counts as signed off only when one `make signoff` from a clean checkout ends in SIGNOFF PASS from `signoff run signoff/agadez_sdm.toml` and the own scripts pass.
 
 | command | what it does |
 |---|---|
