@@ -54,6 +54,17 @@ foreach {flop_pattern mux_prefix} {u_clocks.u_divider.half_q* u_clocks.u_half_mu
       lappend moved [$load getName]
     }
   }
+
+  # Bring the flop's next-state gate along
+  # The flop is held, so a D net left long from the gate's old place stops the resizer (RSZ-3006).
+  # The gate's own inputs then carry the distance, on nets that the resizer may buffer.
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if { $driver ne $flop && [$iterm isOutputSignal] } {
+      $driver setLocation [expr {$mux_x - round(4.5 * $dbu)}] $mux_y
+      lappend moved [$driver getName]
+    }
+  }
   puts [format "dividers: %s at the centre of %d sinks, (%.2f, %.2f)" [join $moved ", "] $sinks \
     [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
 }

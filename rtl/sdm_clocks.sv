@@ -23,8 +23,10 @@ module sdm_clocks (
   logic       quarter_q;
   logic       sync_q;
   logic       restart_q;
-  logic [1:0] hold_needed;
-  logic [1:0] hold_count;
+  logic       aligned_q;
+  logic [1:0] phase_q;
+  logic       half_copy_q;
+  logic       quarter_copy_q;
   logic       hold;
   logic [2:0] release_q;
   logic       park;
@@ -119,20 +121,31 @@ module sdm_clocks (
 
   assign restart = restart_q;
 
-  // Count the edges to hold after E0+1. Phase 0 must follow edge E0+7, which takes
-  // {~quarter_q, ~half_q} held edges from the phase seen after E0.
-  assign hold_needed = {~quarter_q, ~half_q};
-
+  // Keep the phase the dividers must show, which is 0 after edge E0+7. Phase counts 0, 1, 2, 3 for
+  // {quarter, half} = 00, 11, 10, 01. A divider out of phase holds its level until the phase comes
+  // round, so a park still running after E0 is made up by holds and no level is ever cut short.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      hold_count <= 2'd0;
+      aligned_q <= 1'b0;
+      phase_q <= 2'd0;
     end else if (sync_q) begin
-      hold_count <= hold_needed;
-    end else if (hold) begin
-      hold_count <= hold_count - 2'd1;
+      aligned_q <= 1'b1;
+      phase_q <= 2'd2;
+    end else begin
+      phase_q <= phase_q + 2'd1;
     end
   end
 
-  assign hold = !sync_q && hold_count != 2'd0;
+  // Copy the dividers here, so that the hold takes no wire from the dividers at the die edges.
+  // The copy agrees with them from the park after every core reset on.
+  sdm_clock_divider u_divider_copy (
+    .clk       (core_clk),
+    .park      (park),
+    .hold      (hold),
+    .half_q    (half_copy_q),
+    .quarter_q (quarter_copy_q)
+  );
+
+  assign hold = aligned_q && ({quarter_copy_q ^ half_copy_q, half_copy_q} != phase_q);
 
 endmodule
