@@ -80,7 +80,9 @@
       "tests/cases/egress_burst.hex",
       "tests/cases/latency.hex",
       "tests/cases/restart_trim.hex",
-      "tests/cases/ahb_errors.hex"
+      "tests/cases/ahb_errors.hex",
+      "tests/cases/sync_phase.hex",
+      "tests/cases/full_tables.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -94,7 +96,9 @@
       "+test=egress_burst",
       "+test=latency",
       "+test=restart_trim",
-      "+test=ahb_errors"
+      "+test=ahb_errors",
+      "+test=sync_phase",
+      "+test=full_tables"
     ]
   },
   "spec": "doc/specification.rst",

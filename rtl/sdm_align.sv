@@ -1,8 +1,8 @@
 // Sample alignment
 
 module sdm_align #(
-  parameter int ALIGN_MIN_DELAY = 8,
-  parameter int QUEUE_DEPTH = 97
+  parameter int ALIGN_MIN_DELAY = 12,
+  parameter int QUEUE_DEPTH = 161
 ) (
   input  logic        core_clk,
   input  logic        core_reset,

@@ -1,7 +1,7 @@
 // Bank write queue
 
 module sdm_write_queue #(
-  parameter int DEPTH = 97
+  parameter int DEPTH = 161
 ) (
   input  logic        clk,
   input  logic        reset,

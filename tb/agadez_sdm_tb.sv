@@ -142,6 +142,22 @@ module agadez_sdm_tb
   int core_access_edges_max;
   int core_access_edges_min;
 
+  // Name the bits of a read that differ, as stream numbers in the per-stream flag registers
+  function automatic string bit_list(logic [15:0] address, logic [31:0] bits);
+    bit streams = address >= 16'h0028 && address <= 16'h004C;
+    int first = streams && address[2] ? 32 : 0;
+    string text = streams ? "streams" : "bits";
+    string gap = " ";
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      if (bits[i]) begin
+        text = $sformatf("%s%s%0d", text, gap, first + i);
+        gap = ", ";
+      end
+    end
+    return text;
+  endfunction
+
   // Run one bus access and compare its outcome with the case
   task automatic access(input bit write, input logic [63:0] entry, input logic [31:0] data,
                         input logic [31:0] mask);
@@ -181,7 +197,8 @@ module agadez_sdm_tb
                      error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
     end
     if (!write && !error && ((read_data ^ data) & mask) != '0) begin
-      fail($sformatf("read %04h: %08h, expected %08h under mask %08h", address, read_data, data, mask));
+      fail($sformatf("read %04h: %08h, expected %08h under mask %08h, %s differ", address, read_data, data, mask,
+                     bit_list(address, (read_data ^ data) & mask)));
     end
     if (write && !error) begin
       mirror_write(address, data);

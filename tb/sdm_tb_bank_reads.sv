@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module sdm_tb_bank_reads #(
-  parameter int MIN_DELAY = 8
+  parameter int MIN_DELAY = 12
 ) (
   input logic             clk,
   input logic             reset,

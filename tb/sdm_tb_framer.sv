@@ -23,6 +23,12 @@ module sdm_tb_framer
   bit hold_known;
   logic [5:0] last_tdest;
   logic [63:0] last_tdata;
+  logic seen_tvalid;
+  logic [5:0] seen_tdest;
+  logic [63:0] seen_tdata;
+  longint moved_on;
+  bit move_reported;
+  bit phase_failed;
   bit trace;
 
   initial begin
@@ -38,6 +44,12 @@ module sdm_tb_framer
     quiet = 0;
     quiet_from = 0;
     hold_known = 0;
+    seen_tvalid = 0;
+    seen_tdest = '0;
+    seen_tdata = '0;
+    moved_on = 0;
+    move_reported = 0;
+    phase_failed = 0;
     trace = $test$plusargs("trace");
   end
 
@@ -65,7 +77,10 @@ module sdm_tb_framer
       window_samples += 16;
     end
     if (stream == latency_stream && index == latency_word) begin
-      latency_out[number] = edge_now;
+      latency_out[number] = moved_on > edge_now - 4 ? moved_on : edge_now;
+      $display("[edge %0d] stream %0d epoch %0d word %0d valid from edge %0d, %0d core cycles after beat %0d was captured",
+               edge_now, stream, number, index, latency_out[number], latency_out[number] - latency_in[number],
+               latency_sample / 2);
     end
   endfunction
 
@@ -142,7 +157,29 @@ module sdm_tb_framer
       last_tdest = '0;
       last_tdata = '0;
       quiet = 0;
+      move_reported = 0;
+      phase_failed = 0;
     end
+
+    // Check that the egress registers move only on the clk_quarter edges E0+8+4k
+    if (egr_tvalid !== seen_tvalid || egr_tdest !== seen_tdest || egr_tdata !== seen_tdata) begin
+      moved_on = edge_now;
+      if (quarter_known && !quiet) begin
+        if (((edge_now - quarter_base) % 4) != 0 && !phase_failed) begin
+          fail($sformatf("egress moved on edge %0d, E0+%0d for the sync on edge %0d, not on a clk_quarter edge E0+8+4k",
+                         edge_now, edge_now - sync_edge, sync_edge));
+          phase_failed = 1;
+          move_reported = 1;
+        end else if (!move_reported) begin
+          $display("[edge %0d] egress first moves on E0+%0d after the sync on edge %0d, a clk_quarter edge",
+                   edge_now, edge_now - sync_edge, sync_edge);
+          move_reported = 1;
+        end
+      end
+    end
+    seen_tvalid = egr_tvalid;
+    seen_tdest = egr_tdest;
+    seen_tdata = egr_tdata;
 
     if (quarter_known && !quiet && ((edge_now - quarter_base) % 4) == 0) begin
       if (egr_tvalid === 1'b1) begin

@@ -3,7 +3,8 @@
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_JOBS ?= 2
 BENCH_PERIOD_NS ?= 0.94118
-BENCH_TESTS ?= workload swaps trim_edges overload resets sync_traffic egress_burst latency restart_trim ahb_errors
+BENCH_TESTS ?= workload swaps trim_edges overload resets sync_traffic egress_burst latency restart_trim ahb_errors \
+	sync_phase full_tables
 BENCH_RTL ?= $(wildcard macros/*.sv) $(wildcard rtl/*.sv)
 BENCH_SOURCES := tb/sdm_tb_pkg.sv tb/sdm_tb_ahb_master.sv tb/sdm_tb_channelizer.sv tb/sdm_tb_framer.sv \
 	tb/agadez_sdm_tb.sv tb/sdm_tb_bank_reads.sv tb/kit_cells.sv

@@ -359,6 +359,15 @@ class Plan:
         self.early = self.late + core
         self.late = self.late + length + 6
 
+    def reset_core_exact(self, length):
+        """Core reset alone; the bench raises rst_n on the falling edge after exactly `length` core edges."""
+        if self.early != self.late:
+            raise PlanError(f"{self.name}: an exact reset needs a wait before it")
+        start = self.late
+        self.reset(core=length)
+        self.early = self.late = start + length
+        return start + length
+
     def reset_assert(self, core=False, bus=False):
         if self.early != self.late and core and self.traffic():
             raise PlanError(f"{self.name}: reset in traffic needs a wait before it")
@@ -1101,7 +1110,8 @@ def underrun_before_restart(plan, stream):
         trial.run_until(start)
         epoch = trial.current(stream)
         sample = epoch.passes - 1 - epoch.trim - plan.align_delay
-        if sample >= 4 and sample % 4 == 0:
+        # leave the script time to write the request before the word's even beat falls due
+        if sample >= 4 and sample % 4 == 0 and epoch.due_edges[sample // 2] - 1 >= plan.late + 4 * CORE_ACCESS[1]:
             break
         target += 1
     word = sample // 4
@@ -1132,7 +1142,7 @@ def visibility_probe(plan, stream, distance):
     epoch = trial.current(stream)
     for word in sorted(epoch.read_edges):
         odd = 2 * word + 1
-        if odd >= len(epoch.due_edges) or epoch.due_edges[odd] < plan.late + 200:
+        if odd >= len(epoch.due_edges) or epoch.due_edges[odd] < max(plan.late, plan.block.edge) + 200:
             continue
         read = epoch.read_edges[word]
         start = epoch.due_edges[odd] - 1
@@ -1143,9 +1153,9 @@ def visibility_probe(plan, stream, distance):
         plan.block.run_until(read + 1)
         captured = plan.block.current(stream).captures[odd]
         if captured != read - distance:
-            raise PlanError(f"ahb_errors: beat {odd} of stream {stream} captured {read - captured} edges before its read")
+            raise PlanError(f"{plan.name}: beat {odd} of stream {stream} captured {read - captured} edges before its read")
         return word
-    raise PlanError(f"ahb_errors: no word of stream {stream} to probe")
+    raise PlanError(f"{plan.name}: no word of stream {stream} to probe")
 
 
 def case_ahb_errors():
@@ -1222,7 +1232,7 @@ def case_ahb_errors():
     plan.block.clear_sticky("underrun", 0xFFFFFFFF, plan.early, plan.late)
     visibility_probe(plan, held, 4)
     visibility_probe(plan, probed, 3)
-    plan.wait_after(300)
+    plan.wait(max(plan.late, plan.block.edge) + 100)
     value, _ = plan.read_sticky("underrun")
     if value & 0xFFFFFFFF != 1 << probed:
         raise PlanError(f"ahb_errors: visibility probes give underrun bits {value:x}")
@@ -1257,6 +1267,151 @@ def case_ahb_errors():
     return plan
 
 
+def first_word_offset(plan, stream, frame):
+    """Edges from slot 0 of a frame to egr_tvalid of the stream's first word there, by the model's egress timing."""
+    trial = copy.deepcopy(plan.block)
+    start = trial.frame_start_edge(frame)
+    trial.run_until(start + 1024)
+    grants, _ = egress_schedule(trial, start + 1024)
+    return grants[(stream, trial.current(stream).number, 0)] + EGRESS_SEND - start
+
+
+def case_sync_phase():
+    plan = Plan("sync_phase", tone_source(3000, seed=11), seed=11)
+    wide, probed = 0, 1
+    alone = regular_table({0: (wide, 8)})
+    beside = regular_table({0: (wide, 8), 1: (probed, 4)})
+    rows = {s: coefficient_row(s) for s in (wide, probed)}
+    runs = [(offset, phase) for offset in range(1, 5) for phase in range(4)]
+    plan.measure_latency(wide, 0, 0, len(runs) + 1)
+    on = plan.bring_up(alone, rows=rows, streams=[wide, probed])
+
+    # write set 0 as well, which both streams run after every core reset
+    plan.wait_frame(on + 1)
+    for stream in (wide, probed):
+        plan.write_coefficients(stream, rows[stream])
+
+    for number, (offset, phase) in enumerate(runs, 1):
+
+        # end the core reset on R2 with clk_quarter last risen `phase` edges before it
+        rise = plan.block.sync_edge + 8
+        earliest = plan.late + 2 + CORE_RESET_MIN
+        synchronized = earliest + (rise + phase - earliest) % 4
+        plan.wait(synchronized - 2 - CORE_RESET_MIN)
+        plan.note(f"case {number}: core reset ends {phase} edges after a clk_quarter rise, sync on R2+{offset}")
+        release = plan.reset_core_exact(CORE_RESET_MIN)
+        if release + 2 != synchronized:
+            raise PlanError(f"sync_phase: core reset ends on edge {release + 2}, not {synchronized}")
+        plan.wait(synchronized + offset - 1)
+        plan.sync()
+
+        # stream alone in the table, the latency case of the interface
+        plan.settle()
+        plan.write_shadow(alone)
+        on = plan.next_target(SWAP_CHECK)
+        plan.request("swap", on)
+        start = plan.frame_edge(on)
+        valid = first_word_offset(plan, wide, on)
+        plan.note(f"stream {wide} restarts on I = E0+{start - plan.base}, its word 0 must be valid from I+{valid}")
+        plan.wait_frame(on + 3)
+
+        # A 4-slot stream on odd slots can have a beat captured 3 edges before its read, which must
+        # underrun. The channelizer holds a beat for two core cycles, so a clk_half one core edge off
+        # captures it an edge early and the read finds it.
+        plan.write_shadow(beside)
+        later = plan.next_target(SWAP_CHECK)
+        plan.request("swap", later)
+        plan.wait_frame(later + 1)
+        plan.note(f"beat of stream {probed} captured 3 edges before its read must underrun")
+        word = visibility_probe(plan, probed, 3)
+
+        # The zero samples reach the output a few passes later, possibly in the next word
+        changed = (4 * word + plan.align_delay) // 16
+        trial = copy.deepcopy(plan.block)
+        trial.run_until(plan.late + 64 * 16)
+        plan.wait(max(plan.late + 200, trial.current(probed).word_edges[changed + 1] + 64))
+        value, certain = plan.read_sticky("underrun")
+        if not (value & certain) >> probed & 1:
+            raise PlanError(f"sync_phase: UNDERRUN of stream {probed} is not certain when read")
+
+        # Restart the stream before the next reset. Every word before a restart must arrive, so a
+        # word that the underrun changes is reported in its own epoch and not taken for a later one.
+        plan.write_mask("restart", 1 << probed)
+        restart_frame = plan.next_target(CORE_ACCESS)
+        plan.request("restart", restart_frame)
+        plan.wait_frame(restart_frame + 1)
+
+    closing_checks(plan, [wide, probed])
+    plan.end(plan.late + DRAIN)
+    plan.block.run_until(plan.stop)
+    plan.latency = plan.expected_latency()
+    return plan
+
+
+# Two valid full tables, in which one stream has one slot fewer than many others
+FULL_TABLE_A = [
+    0, 50, 59, 31, 61, 51, 9, 46, 54, 0, 6, 47, 50, 39, 59, 31, 19, 40, 15, 0, 54, 50, 51, 59, 19, 61, 9, 39, 31, 15, 6, 46,
+    47, 40, 0, 9, 39, 54, 19, 59, 15, 31, 6, 51, 46, 47, 40, 50, 61, 15, 39, 0, 31, 51, 54, 46, 59, 50, 40, 61, 47, 6, 9, 19,
+]
+FULL_TABLE_B = [
+    37, 36, 54, 49, 46, 24, 38, 1, 37, 48, 54, 27, 49, 36, 0, 16, 38, 24, 1, 27, 37, 36, 54, 46, 16, 49, 48, 0, 1, 36, 27, 24,
+    37, 54, 48, 38, 49, 16, 0, 46, 24, 36, 27, 1, 37, 54, 16, 46, 49, 0, 48, 38, 37, 36, 27, 24, 49, 0, 54, 46, 16, 38, 48, 1,
+]
+FULL_TABLE_FRAMES = 16
+
+
+def no_errors(plan, label):
+    """Read UNDERRUN, OVERFLOW and OVERRUN as 0, which the interface gives under the ingress schedule."""
+    value, _ = plan.block.sticky_register("underrun", plan.early, plan.late)
+    if value:
+        streams = [s for s in range(NUM_STREAMS) if value >> s & 1]
+        print(f"{plan.name}: the model at K = {plan.align_delay} underruns on streams {streams} ({label}), "
+              f"so the reads of UNDERRUN fail on a block that matches it")
+    plan.note(f"{label}: UNDERRUN, OVERFLOW and OVERRUN must read 0")
+    for address in UNDERRUN + OVERFLOW + OVERRUN:
+        plan.read(address, 0)
+
+    # summary bits 8, 9 and 11
+    plan.read(STATUS, 0, 0xB00)
+
+
+def case_full_tables():
+    plan = Plan("full_tables", tone_source(3000, seed=12))
+    for name, table in (("A", FULL_TABLE_A), ("B", FULL_TABLE_B)):
+        counts = slot_counts(table)
+        if not spacing_ok([None] * NUM_SLOTS, table) or not spacing_ok(table, table) or sum(counts) != NUM_SLOTS:
+            raise PlanError(f"full_tables: table {name} is not a valid full table")
+        lowest = max((-c, s) for s, c in enumerate(counts) if c)[1]
+
+        # swap in from an empty table, with a flip of its streams
+        if name == "A":
+            on = plan.bring_up(table)
+        else:
+            plan.wait_after(0)
+            plan.note("reset")
+            plan.reset(core=CORE_RESET_MIN)
+            plan.settle()
+            on = plan.bring_up(table, first_reset=False)
+        plan.note(f"table {name} by a swap, every trim 0, stream {lowest} last with {counts[lowest]} slots")
+        plan.wait_frame(on + FULL_TABLE_FRAMES)
+        no_errors(plan, f"table {name} after its swap")
+        plan.read_slots([lowest])
+
+        # every stream restarts by a sync that keeps the table
+        plan.wait_after(0)
+        plan.note(f"table {name} kept by a sync")
+        plan.sync()
+        plan.wait_after(100)
+        for half in range(2):
+            plan.write(UNDERRUN[half], 0xFFFFFFFF)
+        plan.block.clear_sticky("underrun", (1 << NUM_STREAMS) - 1, plan.early, plan.late)
+        plan.wait_frame(FULL_TABLE_FRAMES)
+        no_errors(plan, f"table {name} after the sync")
+
+    plan.end(plan.late + DRAIN)
+    return plan
+
+
 CASES = {
     "workload": case_workload,
     "swaps": case_swaps,
@@ -1268,6 +1423,8 @@ CASES = {
     "latency": case_latency,
     "restart_trim": case_restart_trim,
     "ahb_errors": case_ahb_errors,
+    "sync_phase": case_sync_phase,
+    "full_tables": case_full_tables,
 }
 
 
