@@ -1,5 +1,7 @@
 # Procedures that the ECO sessions share (flow/eco_vt.tcl, flow/eco_apply.tcl)
 
+source [file join [file dirname [info script]] unclocked.tcl]
+
 # The Liberty views that sign-off's own timing of this corner read: the kit's three Vt flavours and
 # sign-off's copies of the register views, whose clock gates pass a clock with the test enable
 # held at 1 (the kit's views leave the registers behind them untimed in shift).
@@ -33,6 +35,7 @@ proc eco_constrain { mode } {
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
   sta::set_gated_clk_checks_enabled 1
+  stop_on_unclocked "eco $mode"
 }
 
 # Time one mode as sign-off does, on the given SPEF

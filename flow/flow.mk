@@ -104,7 +104,7 @@ global-route: $(FLOW_WORK)/grt.odb
 detail-route: $(FLOW_WORK)/route.odb
 final: $(FLOW_WORK)/final.odb
 
-$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_repair.tcl flow/hold.tcl \
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_repair.tcl flow/hold.tcl flow/unclocked.tcl \
   flow/scan_order.tcl flow/scan_order.py
 	@echo "flow: clock tree"
 	@start=$$(date +%s); \
@@ -280,7 +280,7 @@ ECO_ROUND_STEPS = $(if $(filter route,$(ECO_ROUND)),\
 # scripts/macros.mk, which the Makefile includes after this file, so as a prerequisite here it was
 # empty: the release run from a clean checkout (run-40) stopped at this step without the views.
 $(FLOW_WORK)/final.odb: $(FLOW_WORK)/final_pre_eco.odb flow/eco_vt.tcl flow/eco_apply.tcl flow/eco_route.tcl \
-  flow/eco_swap.tcl flow/eco_common.tcl
+  flow/eco_swap.tcl flow/eco_common.tcl flow/unclocked.tcl
 	@echo "flow: ECO on the routed database ($(ECO_ROUND))"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory macro-views && \

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] unclocked.tcl]
 read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT).odb
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -20,6 +21,10 @@ set tag "hold $::env(HOLD_MODE) $::env(CORNER)"
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_[string toupper $::env(HOLD_MODE)]_SDC)
 set_propagated_clock [all_clocks]
+if { $::env(HOLD_MODE) eq "shift" } {
+  open_clock_gates_in_shift
+}
+stop_on_unclocked $tag
 estimate_parasitics -placement
 puts "$tag: before repair"
 report_worst_slack -min -digits 1
