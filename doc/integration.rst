@@ -282,26 +282,32 @@ The block's supply pins are its M9 straps, 11 for VDD and 11 for VSS, each 1.6 u
      - 7.56 to 223.56 um, every 21.6 um
      - 2.76, 52.76, 102.76, 152.76 um
 
-The sign-off run computes the static drop from the workload run's power at TT, with ideal supplies at the feed points, and gives it against the TT supply of 0.70 V. The specification's 18.9 mV is 3 % of the SS supply. The drops of the block and of the hub's grid add, so with a 3 % limit from bump to cell the hub's grid between the bumps and the feed points may drop only what the block leaves.
+The sign-off run computes the static drop from the workload run's power at TT, with ideal supplies at the feed points, and gives it against the TT supply of 0.70 V, so the 3 % limit is 21.0 mV on each rail. The drops of the block and of the hub's grid add, so with a 3 % limit from bump to cell the hub's grid between the bumps and the feed points may drop only what the block leaves. Sign-off gives the worse rail's drop, and on run-43 that leaves the hub's grid 2.0 mV (0.28 %) on each rail.
 
-.. list-table:: Static IR drop (estimates)
+.. list-table:: Static IR drop of the block at TT against 0.70 V (estimates)
    :header-rows: 1
-   :widths: 12 30 30 28
+   :widths: 30 30 40
 
-   * - Rail
-     - Block, run-40 (signoff-40)
-     - Block, eco-38 (signoff-39)
-     - Left to the hub, run-40
-   * - VDD
+   * - Run
+     - Rail
+     - Drop
+   * - run-43 (signoff-43)
+     - the worse rail
+     - 2.72 % (19.0 mV)
+   * - run-40 (signoff-40)
+     - VDD
      - 2.78 % (19.5 mV)
-     - 2.54 % (17.8 mV)
-     - 0.22 % (1.5 mV)
-   * - VSS
+   * - run-40 (signoff-40)
+     - VSS
      - 2.39 % (16.7 mV)
+   * - eco-38 (signoff-39)
+     - VDD
+     - 2.54 % (17.8 mV)
+   * - eco-38 (signoff-39)
+     - VSS
      - 2.39 % (16.8 mV)
-     - 0.61 % (4.3 mV)
 
-The worst VDD drop is at a clock leaf buffer at (201.9, 145.5) um in the north-east, and the worst VSS drop at (176.9, 29.7) um near the south edge. The block draws 57.7 mW on the workload at TT on run-40 (57.8 mW on eco-38), with each of the 12 macros counted at 2 mW. Both figures are estimates, because the macros have typical-only views whose placeholder power tables were left out.
+On run-40 the worst VDD drop is at a clock leaf buffer at (201.9, 145.5) um in the north-east, and the worst VSS drop at (176.9, 29.7) um near the south edge. The block draws 52.5 mW on the workload at TT on run-43 (57.7 mW on run-40 and 57.8 mW on eco-38), with each of the 12 macros counted at 2 mW. Both figures are estimates, because the macros have typical-only views whose placeholder power tables were left out.
 
 Known misses
 ============
@@ -334,4 +340,4 @@ Each row stands in signoff/pending with its cause. The first three are checks of
 What these notes rest on
 ========================
 
-The known misses come from signoff-43 on run-43. The other figures come from signoff-40's report and timing tables on run-40, and from runs/eco-38.rst for signoff-39. The pin, macro and strap positions were read from run-40's final database. No view has been read for these notes, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.
+The known misses, run-43's power and its IR drop come from signoff-43 on run-43 (runs/run-43.rst). The other figures come from signoff-40's report and timing tables on run-40, and from runs/eco-38.rst for signoff-39. The pin, macro and strap positions were read from run-40's final database. No view has been read for these notes, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.

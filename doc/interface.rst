@@ -263,7 +263,9 @@ An ERROR response takes two cycles. In the first ``ahb_hresp`` is high and ``ahb
 * a request that is refused (see Requests with a target frame),
 * a write to SHADOW while a swap is armed, and a COEF write to a stream in the mask of an armed flip.
 
-Writes to read-only registers are ignored and complete with OKAY. ``ahb_hrdata`` is 0 except in the last cycle of an OKAY read. ``irq`` is high while ``STATUS[11:3] & IRQ_ENABLE[11:3]`` is not zero.
+Writes to read-only registers are ignored and complete with OKAY. ``ahb_hrdata`` is 0 except in the last cycle of an OKAY read.
+
+UNDERRUN is set on edge ``t + 7`` and OVERLOAD on edge ``t + 14`` of the pass issued on edge ``t``, and a dropped bit in STATUS on E0+2 of the sync. STATUS[11:8] follow their registers two core edges later. ``irq`` is high while ``STATUS[11:3] & IRQ_ENABLE[11:3]`` is not zero. It follows that value one core edge later and then passes a two-flop synchronizer and a register on ``hclk``.
 
 Register map
 ============
@@ -428,7 +430,7 @@ The per-stream registers ending in 0 hold streams 0 to 31 and those ending in 1 
      - RO
      - the current frame number
 
-The coefficient memories are not reset. After reset every stream runs set 0, whose contents are unknown, so you write set 1, flip the streams, and then write set 1 again (now the inactive set) if you need both sets. The coefficient layout and the loop arithmetic are given in the specification.
+The coefficient memories are not reset and keep their contents through ``rst_n``. After ``rst_n`` every stream runs set 0, whose contents are unknown after power-up, so you write set 1, flip the streams, and then write set 0 (now the inactive set) if you need both sets. The coefficient layout and the loop arithmetic are given in the specification.
 
 Requests with a target frame
 ============================
@@ -478,7 +480,7 @@ A stream restarts at the start of a frame in three cases: at frame 0 after a syn
 * every sample and word of ``s`` still held in the block is discarded, and its partial egress word is discarded,
 * a beat of ``s`` is new if the port register captures it at or after core edge ``I + 2``, where ``I`` is the edge that issues slot 0 of frame ``F``. A beat captured on ``I`` was sent before the frame began, so it belongs to the old numbering and is dropped with the other beats not yet stored.
 
-A pending egress word of ``s`` is still sent at a restart by enable or request. A sync discards pending words as well.
+A pending egress word of ``s``, and a word that passes issued before the restart frame complete after it, are still sent at a restart by enable or request. A sync discards both.
 
 A stream that a swap leaves without slots stops. Its pending egress word is still sent, after every stream that has slots, and its partial word is discarded when it next restarts.
 
@@ -487,7 +489,7 @@ The channelizer must restart the stream's beat numbering at the same frame, so y
 Sync
 ====
 
-A sync restarts every stream at frame 0 and sets the frame counter to 0. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. The first new beat is the first one that the port register captures on or after edge E0+18. Registers, tables, trims and coefficients keep their values.
+A sync restarts every stream at frame 0 and sets the frame counter to 0 on E0+2. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. The first new beat is the first one that the port register captures on or after edge E0+18. Registers, tables, trims and coefficients keep their values.
 
 The block sees the sync on edge E0+2. An armed request whose frame starts on or after E0+4 (so that E0 is at most I - 4) is dropped and its dropped bit in STATUS is set. One whose frame starts by E0+3 has already taken effect and is not reported. A request that completes on or before E0+2 is also dropped. Egress words that are pending and not granted by E0+2, and words completed by passes issued before the sync, are discarded. A word granted on or before E0+2 is still sent.
 
@@ -508,7 +510,7 @@ Resets
      - 24 ``hclk`` cycles
      - The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low, and ``irq`` is low. Streams keep running and core registers keep their values. A write that was in flight when ``hresetn`` was asserted may or may not be performed. A transfer whose address phase is in the first ``hclk`` cycle after ``hresetn`` is released is performed.
 
-You can assert either reset at any time and release it after its minimum length. A reset must be held at least that long to clear every handshake between the domains.
+You can assert either reset at any time and release it after its minimum length. A reset must be held at least that long to clear every handshake between the domains. When the two resets overlap and ``hresetn`` is released after ``rst_n``, accesses other than ID whose address phase is in the first four ``hclk`` cycles after the release of ``hresetn`` get ERROR, and later ones are performed.
 
 Simultaneous requests
 =====================

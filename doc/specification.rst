@@ -379,11 +379,11 @@ A reset of ``rst_n`` alone clears the three synchronous domains and leaves the b
 Sync and restart
 ================
 
-The port register captures ``sync`` on edge E0. The dividers are then brought into phase by holding a level, never by shortening one, so no runt pulse reaches the divided trees, and from E0+8 both divided clocks rise on the edges E0+8+4k. ``sdm_clocks`` issues a one-cycle restart pulse in the core domain, timed so that the scheduler issues frame 0 slot 0 on E0+16. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. Every stream restarts at frame 0, which sets its first pass to zero states, empties its gather, read-word and queue entries, and discards its packer buffers.
+The port register captures ``sync`` on edge E0, which can be any core edge after the core reset's release. From E0+1 a phase counter in ``sdm_clocks`` gives the phase the dividers must show, and a divider out of that phase holds its level until the phase comes round, so a park still under way is made up and no runt pulse reaches the divided trees. From E0+8 both divided clocks rise on the edges E0+8+4k. The hold is taken from a copy of the dividers beside the counter, which agrees with them from the park on. ``sdm_clocks`` issues a one-cycle restart pulse in the core domain, timed so that the scheduler issues frame 0 slot 0 on E0+16. Passes in flight at E0 are discarded, and no slot is issued between E0+1 and E0+15. Every stream restarts at frame 0, which sets its first pass to zero states, empties its gather, read-word and queue entries, and discards its packer buffers.
 
 The restart pulse reaches the scheduler and the packer on E0+2. From then until the first outputs of frame 0 reach the packer, 14 edges after slot 0 is issued, the packer grants no egress word and marks every pending word as sent. Words that were pending on E0+2, and words that the passes still in flight complete, are therefore discarded, while a word granted on or before E0+2 is still sent.
 
-A stream that a swap enables, or that a restart request names, restarts at the start of the target frame in the same way, except that its pending egress word is still sent. Its trim register is copied to its working trim at that moment. Because the channelizer restarts its numbering at the same frame and sends no beat before it is due, the first new beat of stream s is due at its pass 1, at least 8 cycles into the frame. A beat that the port register captures on the frame's first edge or the next one was sent before the frame began, so it belongs to the old numbering and is dropped. Passes with ``n < 0`` take fill samples of 0, and the stream's first egress word holds its passes 0 to 15.
+A stream that a swap enables, or that a restart request names, restarts at the start of the target frame in the same way, except that its pending egress word is still sent, and so is a word that passes issued before the frame complete, because the packer applies the restart only to the outputs of the frame's first passes. Its trim register is copied to its working trim at that moment. Because the channelizer restarts its numbering at the same frame and sends no beat before it is due, the first new beat of stream s is due at its pass 1, at least 8 cycles into the frame. A beat that the port register captures on the frame's first edge or the next one was sent before the frame began, so it belongs to the old numbering and is dropped. Passes with ``n < 0`` take fill samples of 0, and the stream's first egress word holds its passes 0 to 15.
 
 A sync restarts the slot counter at an arbitrary point of the table, where a stream could come back sooner than 8 slots. Discarding the passes in flight and taking zero states in every first pass keeps the loop free of that hazard.
 
@@ -499,7 +499,7 @@ Every macro has its pins on one vertical edge on M4, so it is placed in R0 or MY
 Power
 =====
 
-M1 and M2 carry the row rails. M5 and M6 straps form the core grid and cross the macros' M4 supply pins, sparse M7 straps link M6 to M8, and M8 and M9 form the top grid. The block's supply pins are its M9 straps. In the hub those straps meet the bump array, so IR drop is analysed with a feed point every 50 um along each M9 strap. The static drop must stay within 3% of the supply (18.9 mV) on each rail, which is this block's share of the hub's budget.
+M1 and M2 carry the row rails. M5 and M6 straps form the core grid and cross the macros' M4 supply pins, sparse M7 straps link M6 to M8, and M8 and M9 form the top grid. The block's supply pins are its M9 straps. In the hub those straps meet the bump array, so IR drop is analysed with a feed point every 50 um along each M9 strap. The static drop must stay within 3% of the supply on each rail. It is analysed at TT against the 0.70 V supply, so the limit is 21.0 mV. The drops of the block and of the hub's grid add, and the integration notes give the hub's share.
 
 Each macro is counted at 2 mW, 24 mW for the 12. The kit's macro views carry placeholder clock-pin energy of about 2.9 mW per clock pin at 1.0625 GHz, which would add to the 2 mW, so power and IR are run with copies of the macro views made at run time outside the repository without power tables. The cell power comes from the workload run's activity. Power and IR figures are therefore estimates, and the macro timing, from a typical view only, carries a 10% derate with the 218 ps clock-to-output timed as 240 ps.
 

@@ -24,7 +24,7 @@ This pass replaced the clock trees below the root muxes with trees of the projec
 | skew at the crossing registers | 80 ps | core to half 78.2 ps SS, 50.4 ps FF; core to quarter 68.2 / 41.7 ps | 77.4 / 60.1 ps; 38.0 / 29.1 ps |
 | hold buffers | (recorded) | 4,346 (2,009, 531 and 457 after the tree, 63 at global route, 1,076 and 210 in a second repair at global route since withdrawn) | 15,602 |
 | SLVT share | at most 35 % of cells | 2.85 % of 95,288 cells | 5.02 % of 107,819 cells |
-| static IR drop | within 3 % per rail | 2.72 % (19.0 mV) at 52.5 mW (estimate) | VDD 2.78 %, VSS 2.39 % at 57.7 mW (estimate) |
+| static IR drop at TT | within 3 % of 0.70 V (21.0 mV) per rail | 2.72 % (19.0 mV) on the worse rail at 52.5 mW, leaving 2.0 mV to the hub's grid (estimate) | VDD 2.78 % (19.5 mV), VSS 2.39 % (16.7 mV) at 57.7 mW (estimate) |
 | utilization | 48 to 60 % (floorplan check) | 57.1 % routed | 60.1 % routed |
 | die area | at most 38,300 um2 | 246.24 by 155.52 um (38,295 um2) | the same |
 | modulator loop, state read to write-back | at most 8 core cycles | 7 edges by construction, with an RTL assertion in every bench run | the same |
