@@ -93,10 +93,11 @@ export CTS_SNAPSHOTS = 1
 # on one buffer each, and those buffers and the clock gates are the taps of a tree that splits
 # four ways per level, with CLOCK_LEVEL_BUFFERS from the root down, until a leaf drives at
 # most CLOCK_LEAF_TAPS taps. The divided trees take larger leaves, so that their root buffers
-# drive their group buffers directly.
+# drive their group buffers directly. The 161-word write queue brings the core tree to about
+# 2,140 taps, which 64 leaves of 36 hold, since a fourth level would add a buffer to every path.
 export CLOCK_GROUP_SINKS ?= 20
 export CLOCK_GROUP_BUFFER ?= BUFx8_ASAP7_75t_SL
-export CLOCK_LEAF_TAPS ?= 28
+export CLOCK_LEAF_TAPS ?= 36
 # The divided trees' group buffers are larger, since the divider's own path puts their registers
 # 77 and 79 ps behind the core's at the crossings at SS with BUFx8 (cts-42l).
 export CLOCK_DIVIDED_GROUP_BUFFER ?= BUFx12f_ASAP7_75t_SL
