@@ -16,7 +16,7 @@ Each finding below is a case that fails in the plan, worked through from the req
    * - DR-01
      - At trim 63 the 16-word ring overruns. If the minimum delay includes the longest write-queue wait, word w+16 of an 8-slot stream is written up to 57 cycles before word w is read. A 2-slot stream among single-slot streams loses a word the same way.
      - high
-     - A queued word is forwarded to a read, so the queue wait leaves the minimum delay. A completed word whose ring entry is unread parks in the queue without error. The specification derives K = 8, a queue of 97 words and one parked word per stream at trim 63.
+     - A queued word is forwarded to a read, so the queue wait leaves the minimum delay. A completed word whose ring entry is unread parks in the queue without error. The specification derives K = 12, a queue of 161 words and two parked words per stream at trim 63.
      - ``test=trim_edges``
    * - DR-02
      - A swap can land one frame apart in the block and in the channelizer, because each takes the first frame boundary after its own bus access. Moving stream 3 from 1 to 8 slots then drifts its samples by 7.
@@ -96,8 +96,8 @@ Each finding below is a case that fails in the plan, worked through from the req
    * - DR-17
      - The plan's minimum delay of a few samples is too short for the ingress schedule. With the channelizer sending due beats most-slots first, a 2-slot stream among 3-slot streams was found 124 core cycles late, so the odd beat of a word misses the pass that reads the word's first sample.
      - high
-     - The minimum delay is 8 samples. Trims of 60 to 63 then park one word per stream, and the write queue holds 97 words.
-     - ``test=trim_edges``, ``test=workload``
+     - The minimum delay is 12 samples, from bounds on the schedule's lateness proved for every slot count (the specification, Alignment). Trims of 56 to 63 then park up to two words per stream, and the write queue holds 161 words.
+     - ``test=trim_edges``, ``test=workload``, ``test=full_tables``
    * - DR-18
      - With the output fed back into the a states and each b state taking the old a state, the closed loop's state matrix has a determinant of 1 for any coefficients, so no stable noise transfer function exists and the states drift until overload clears them.
      - high

@@ -220,9 +220,9 @@ Pass ``p`` of stream ``s`` takes sample
 
     n = p - T - K
 
-where ``T`` is the stream's trim (0 to 63) and the minimum delay ``K`` is 8 samples. A sample with ``n < 0`` is a fill sample. It has the value 0 and sets no error.
+where ``T`` is the stream's trim (0 to 63) and the minimum delay ``K`` is 12 samples. A sample with ``n < 0`` is a fill sample. It has the value 0 and sets no error.
 
-Samples are read four at a time as words (word ``w`` holds samples ``4w`` to ``4w+3``). A beat captured by the port register on ``clk_half`` edge ``c`` is visible to a pass issued on core edge ``c + 4`` or later, and to no pass issued before. The pass that needs sample ``4w`` finds word ``w`` if both its beats (``2w`` and ``2w+1``) are visible to it. If it does not, that pass and the next three passes of the stream take the value 0, and each sets the stream's UNDERRUN bit. Under the ingress schedule with an unchanged table no pass underruns, at any trim.
+Samples are read four at a time as words (word ``w`` holds samples ``4w`` to ``4w+3``). A beat captured by the port register on ``clk_half`` edge ``c`` is visible to a pass issued on core edge ``c + 4`` or later, and to no pass issued before. The pass that needs sample ``4w`` finds word ``w`` if both its beats (``2w`` and ``2w+1``) are visible to it. If it does not, that pass and the next three passes of the stream take the value 0, and each sets the stream's UNDERRUN bit. Under the ingress schedule no pass underruns, at any trim, with a table that has not changed since its streams started together, at a sync or at a swap from a table without slots.
 
 A word can also be lost when it finds the write queue full, which sets the stream's OVERFLOW bit. The queue is sized so that this never happens under the ingress schedule.
 
@@ -242,7 +242,7 @@ Latency
 
 The latency of a sample is counted from the ``clk_half`` edge on which the port register captures the beat that carries it to the core edge from which ``egr_tvalid`` is high with the word that holds its output. It follows from the rules above and depends on the stream's slots, its trim and the words pending before it.
 
-Take an 8-slot stream at trim 0, alone in the table, that restarts at the frame whose slot 0 is issued on edge ``I``. Its beat 0 falls due on ``I + 8`` and is captured on ``I + 10``. Pass 8 takes sample 0, and pass 15, the last of word 0, is issued on ``I + 120``. The word is granted on ``I + 136`` and ``egr_tvalid`` is high with it from ``I + 144``. The latency is therefore 134 core cycles (126.118 ns at 1062.5 MHz), and it is the same after every sync and every restart.
+Take an 8-slot stream at trim 0, alone in the table, that restarts at the frame whose slot 0 is issued on edge ``I``. Its beat 0 falls due on ``I + 8`` and is captured on ``I + 10``. Pass 12 takes sample 0, and pass 15, the last of word 0, is issued on ``I + 120``. The word is granted on ``I + 136`` and ``egr_tvalid`` is high with it from ``I + 144``. The latency is therefore 134 core cycles (126.118 ns at 1062.5 MHz), and it is the same after every sync and every restart.
 
 ``make latency`` measures this case with the testbench's latency run (20 resets with sync at random offsets, 21 restarts of the stream in all) and fails unless every restart gives the same figure. At commit b42d45e it gave 134 core cycles on all 21 restarts.
 

@@ -7,7 +7,7 @@ Design
 
 ``agadez_sdm`` noise-shapes 64 time-multiplexed carriers into 4-bit streams for the fronthaul framer. One eighth-order bandpass modulator loop, clocked by ``clk_core`` at 1062.5 MHz, processes one sample of one stream in every core cycle, so the block carries 1.0625 GS/s in all and up to 133 MS/s for a stream that holds 8 of the 64 slots. Samples enter on the west edge on ``clk_half``, wait in four SRAM banks for their stream's delay, pass through the loop in the middle of the block, and leave on the east edge on ``clk_quarter`` as 64-bit words of sixteen outputs. You program the block over AHB-Lite on ``hclk`` from the north edge.
 
-The block is hardened flat in ASAP7 at the SS corner (0.63 V, 100 C). It holds 12 SRAM macros and 91,247 cells at synthesis, about twice the plan's estimate of 44,000, and the floorplan section gives the count per unit. What you see at the ports and registers is given in the interface document, which this specification does not repeat. Here you find how the block works and where its sizes and margins come from.
+The block is hardened flat in ASAP7 at the SS corner (0.63 V, 100 C). It holds 12 SRAM macros and 105,555 cells at synthesis, about 2.4 times the plan's estimate of 44,000, and the floorplan section gives the count per unit. What you see at the ports and registers is given in the interface document, which this specification does not repeat. Here you find how the block works and where its sizes and margins come from.
 
 Data flow
 =========
@@ -156,61 +156,58 @@ A stream never returns within 8 slots, so its next read, on edge t+8 or later, s
 Alignment
 =========
 
-The interface document gives the sample that each pass takes, ``n = p - T - K``, and the ingress schedule. This section derives K, the queue depth and the top trim from that schedule.
+The interface document gives the sample that each pass takes, ``n = p - T - K``, and the ingress schedule. This section bounds the schedule's lateness and derives K, the parked words, the queue depth and the top trim from it.
 
 Worst lateness of the schedule
 ------------------------------
 
-Lateness is the time from a beat's due edge to the edge on which the channelizer starts sending it. Take any window of 128 core cycles. A stream with m slots has exactly 2m passes in it, and exactly m of them are odd, so it has exactly m beats due. The table holds at most 64 slots, so at most 64 beats fall due in the window, and the window holds 64 ``clk_half`` cycles. Now take a beat and let h0 be the first ``clk_half`` edge of the busy stretch in which it is sent, so that the port had nothing to send at h0 - 2. Every beat sent from h0 on was due at h0 - 1 or later. If the port were still busy after sending on the 64 edges from h0 to h0 + 126, the 128-cycle window from h0 - 1 would hold at least 65 due beats. So every beat is sent by h0 + 126, and the lateness is at most 127 core cycles. The bound is reached by a table of 64 single-slot streams whose odd passes fall in one frame.
+Lateness is the time from a beat's due edge to the ``clk_half`` edge on which the channelizer sends it. Take a beat b of stream s with n slots, due on edge d. Only s and the streams that outrank it (more slots, or as many and a lower number) can delay b. Call them A, and let H be the number of streams that outrank s. Each has at least n slots, so H is at most (64 - n) / n, rounded down. Let h0 be the first ``clk_half`` edge of the stretch before b is sent in which the port sends a beat of A on every edge, so that no beat of A waited at h0 - 2, and count edges from e0 = h0 - 1.
 
-The rate-first order gives fast streams much less. An 8-slot stream has passes exactly 8 cycles apart, so it has exactly one beat due in any 16-cycle window, and at most 8 streams have 8 slots. The 8-slot beats therefore never need more than the 8 ``clk_half`` cycles of a 16-cycle window, and their lateness is at most 15 cycles. For 3 to 7 slots no closed bound was derived, and the figures below are the worst found by simulating the schedule over random and adversarial tables.
+Give each edge from e0 on a step of +1 if a beat of A falls due on it (for s, only beats up to b) and -1 otherwise, and let W(x) be the sum of the steps from e0 to x. On a ``clk_half`` edge x of the stretch the port has sent (x - e0 + 1) / 2 beats, so a beat of A still waits after it, and b has not been sent, only while W(x) is at least 2. A stream's passes alternate between odd passes, which are its beats, and even passes, so along its passes its steps alternate between +1 and -1, and its steps over any stretch of edges add up to -1, 0 or +1. Edges without a pass of A, and the passes of s after d, step -1.
+
+Every beat is sent within 127 cycles. Any 128 consecutive edges hold exactly m odd passes of a stream with m slots, so at most 64 beats of A, and W(e0 + 127) is at most 0. The stretch therefore ends by e0 + 127, and e0 is no later than d.
+
+A stream that H streams outrank waits for at most H - 4 of its own passes. Let X be the last ``clk_half`` edge before b is sent, J the number of passes of s after d up to X, N the number of edges from e0 to X without a pass of A, and U the outranking streams whose first pass from e0 and last pass up to X are both odd. The sum of a stream's steps is +1 only for a stream in U and for s, so W(X) is at most |U| + 1 - J - N, and W(X) >= 2 gives |U| >= J + 1 + N. The 8 edges up to X hold at most one pass of each stream, and each such pass is the stream's last. The passes of the streams in U step +1, and at most H - |U| outranking streams, one pass of s and N edges without a pass of A step -1. So these 8 edges add at least 2(7 - H + |U| - N) - 8 to W, and W(X - 8) >= 2 gives |U| <= 2H - J - 7 + N. Both hold only if J <= H - 4. If the stretch is shorter than 8 edges, J is at most 1.
 
 Minimum delay K
 ---------------
 
-The pass that needs sample ``4w`` reads word ``w`` whole, so both beats of the word must be visible. The odd beat ``2w+1`` is due at pass ``4w+3`` and is needed at pass ``4w+K``. It reaches the port register two core edges after it is sent and is visible four edges after that. So K - 3 passes of the stream must cover the lateness plus 6 cycles. Consecutive passes are at least 8 cycles apart, and a stream's m consecutive gaps span at least 64 * floor(m/n) + 8 * (m mod n) cycles for n slots.
+The pass that needs sample ``4w`` reads word ``w`` whole, so both beats of the word must be visible. The odd beat ``2w+1`` is due at pass ``4w+3`` and is needed at pass ``4w+K``. It is sent by X + 2, reaches the port register two core edges later and is visible four edges after that. Of the passes of s after d, the first J are at or before X, the next one comes after X and the one after that 8 cycles later still, by when the beat is visible. So K - 3 passes cover the beat if K - 3 >= J + 2. From the 127-cycle bound alone, K - 3 passes must span at least 133 cycles, and a stream's m consecutive gaps span at least 64 * floor(m/n) + 8 * (m mod n) cycles for n slots.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 12 22 33 33
 
    * - Slots
-     - Worst lateness (cycles)
-     - Span of 4 gaps
-     - Span of 5 gaps
-     - Lateness allowed at K = 8
-   * - 1
-     - 127 (bound)
-     - 256
-     - 320
-     - 314
-   * - 2
-     - 127 (bound), 124 found
-     - 128
-     - 136
-     - 130
-   * - 3
-     - 52 found
-     - 72
-     - 80
-     - 74
+     - Outranking streams (H)
+     - Bound used
+     - Covered at K = 12
+   * - 1 to 3
+     - up to 63
+     - lateness at most 127 cycles
+     - 9 gaps span at least 192 cycles
    * - 4
-     - 31 found
-     - 64
-     - 72
-     - 66
-   * - 5 to 7
-     - 21 found
-     - 32
-     - 40
-     - 34
+     - up to 15
+     - lateness at most 127 cycles
+     - 9 gaps span at least 136 cycles
+   * - 5
+     - up to 11
+     - J at most 7
+     - J + 2 = 9 passes
+   * - 6
+     - up to 9
+     - J at most 5
+     - 7 passes
+   * - 7
+     - up to 8
+     - J at most 4
+     - 6 passes
    * - 8
-     - 15 (bound), 13 found
-     - 32
-     - 40
-     - 34
+     - up to 7
+     - J at most 3
+     - 5 passes
 
-With four passes a 2-slot stream has 128 cycles, which does not cover 127 + 6, and a 2-slot stream among 3-slot streams was found late by 124 cycles. Five passes cover every row, so **K = 8**. The smallest margin is 3 cycles, for a 2-slot stream at the proven bound, and 13 cycles for 5 to 7 slots against the worst found.
+Both bounds together need **K = 12**, because at K = 11 the 4-slot row's eight gaps can span 128 cycles and the 5-slot row needs nine passes. The bounds are not claimed to be reached. A 4-slot stream of a full table was seen 83 cycles late and a 5-slot stream 64 cycles late, where K = 8 allowed 67 and 58. The bounds hold for a table that has not changed since its streams started together, at a sync or at a swap from a table without slots, and restarts by request keep them, because a restarted stream only drops beats.
 
 Reads on one bank
 -----------------
@@ -220,7 +217,7 @@ A stream reads a given bank once in 16 of its passes, which is at least 128 cycl
 Parked words and the top trim
 -----------------------------
 
-Word ``w+16`` shares its ring entry with word ``w``. It is complete once beat ``2w+33`` has arrived, and that beat falls due at pass ``4w+67``. Word ``w`` is read at pass ``4w + T + 8``. For trims up to 59 the read comes no later than that due pass, and a beat is visible only 6 cycles after its due edge at the earliest, so word ``w+16`` is never complete before word ``w`` is read and nothing parks. For trims 60 to 63 the read comes one to four passes later, so word ``w+16`` can complete first, and it parks. Meanwhile the even beat of word ``w+17`` waits in the gather file. The odd beat of word ``w+17`` falls due at pass ``4w+71``, no earlier than the read of word ``w`` even at trim 63, so a stream never has more than one parked word. Trim 63 is therefore reached, at the cost of one parked word per stream.
+Word ``x`` shares its ring entry with word ``x-16``, which is read at pass ``4x + T - 52``. Word ``x`` is complete once beat ``2x+1`` has arrived. That beat falls due at pass ``4x+3`` and is visible 6 cycles after its due edge at the earliest, so word ``x`` can be complete from pass ``4x+4``. For trims up to 55 the read of word ``x-16`` comes first and nothing parks. From trim 56 on word ``x`` can park for up to T - 56 passes, which at trim 63 is 7 passes. A stream completes a word every four passes, so it never has more than two parked words. Trim 63 is therefore reached, at the cost of two parked words per stream.
 
 Write queue depth
 -----------------
@@ -233,16 +230,16 @@ In every core cycle each bank that no read uses takes the oldest eligible word q
 
    * - Queue contents
      - Words
-   * - parked words, one per stream
-     - 64
+   * - parked words, two per stream
+     - 128
    * - words completed during the longest read run
      - 32
    * - word waiting when the run begins
      - 1
    * - **write queue depth**
-     - **97**
+     - **161**
 
-When all 64 streams sit at trim 63 and their reads line up on one bank, simulation of the queue gives a peak of 93 words. Under the ingress schedule the queue therefore never overflows and no pass underruns, at any trim from 0 to 63.
+Under the ingress schedule the queue therefore never overflows and no pass underruns, at any trim from 0 to 63. After a restart of some streams the queue sweeps its entries two a cycle, in 81 cycles, which ends before the first read of a restarted stream, 12 passes or at least 96 cycles after the restart.
 
 Egress arbiter
 ==============
@@ -403,7 +400,7 @@ Floorplan
 
 The outline is a rectangle of about 1.6 to 1, long from west to east, sized at the first synthesis for 54% utilization, counting cells and macros over the core area. The 12 macros take 4,916 um\ :sup:`2` (4 banks of 16.72 x 42 um, 3 state macros of 8.36 x 28 um, 5 coefficient and packer macros of 8.36 x 33.6 um). The synthesized netlist has 13,231 um\ :sup:`2` of standard cells, 18,043 um\ :sup:`2` with the macros' Liberty area, and the scan swap adds about 9%. At 54% the core is therefore 241.92 by 151.20 um and the die 246.24 by 155.52 um. The alignment unit holds 58% of the cell area, which sets the west region at about 100 um. Signals route on M1 to M7, and M8 and M9 carry power.
 
-The plan estimated about 44,000 cells at synthesis. The frozen netlist has 91,247, and the table gives them per unit. The three register files and the write queue are built from flops, so each stored bit costs a flop and one to two cells of read multiplexing. The scheduler's tables and the packer's per-stream state are built the same way.
+The plan estimated about 44,000 cells at synthesis. The flat netlist has 105,555. The table gives the cells per unit as measured with a 97-word write queue (91,247 in all), and the 161-word queue that the minimum delay of 12 needs adds 13,698 cells to the alignment (the flat netlist had 91,857 with 97 words). The three register files and the write queue are built from flops, so each stored bit costs a flop and one to two cells of read multiplexing. The scheduler's tables and the packer's per-stream state are built the same way.
 
 .. list-table::
    :header-rows: 1
