@@ -165,7 +165,7 @@ Lateness is the time from a beat's due edge to the ``clk_half`` edge on which th
 
 Give each edge from e0 on a step of +1 if a beat of A falls due on it (for s, only beats up to b) and -1 otherwise, and let W(x) be the sum of the steps from e0 to x. On a ``clk_half`` edge x of the stretch the port has sent (x - e0 + 1) / 2 beats, so a beat of A still waits after it, and b has not been sent, only while W(x) is at least 2. A stream's passes alternate between odd passes, which are its beats, and even passes, so along its passes its steps alternate between +1 and -1, and its steps over any stretch of edges add up to -1, 0 or +1. Edges without a pass of A, and the passes of s after d, step -1.
 
-Every beat is sent within 127 cycles. Any 128 consecutive edges hold exactly m odd passes of a stream with m slots, so at most 64 beats of A, and W(e0 + 127) is at most 0. The stretch therefore ends by e0 + 127, and e0 is no later than d.
+Every beat is sent within 127 cycles. Any 128 consecutive edges hold m odd passes of a stream with m slots (fewer if it restarts), so at most 64 beats of A, and W(e0 + 127) is at most 0. The stretch therefore ends by e0 + 127, and e0 is no later than d.
 
 A stream that H streams outrank waits for at most H - 4 of its own passes. Let X be the last ``clk_half`` edge before b is sent, J the number of passes of s after d up to X, N the number of edges from e0 to X without a pass of A, and U the outranking streams whose first pass from e0 and last pass up to X are both odd. The sum of a stream's steps is +1 only for a stream in U and for s, so W(X) is at most |U| + 1 - J - N, and W(X) >= 2 gives |U| >= J + 1 + N. The 8 edges up to X hold at most one pass of each stream, and each such pass is the stream's last. The passes of the streams in U step +1, and at most H - |U| outranking streams, one pass of s and N edges without a pass of A step -1. So these 8 edges add at least 2(7 - H + |U| - N) - 8 to W, and W(X - 8) >= 2 gives |U| <= 2H - J - 7 + N. Both hold only if J <= H - 4. If the stretch is shorter than 8 edges, J is at most 1.
 
