@@ -50,7 +50,7 @@ $(FLOW_WORK)/floorplan.odb: $(FLOW_WORK)/synth.odb flow/floorplan.tcl flow/scan.
 	cp $(FLOW_RESULTS)/2_floorplan.odb $@ && \
 	echo "flow: floorplan took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/place.odb: $(FLOW_WORK)/floorplan.odb flow/connect.tcl flow/port_buffers.tcl flow/dividers.tcl flow/picture.py
+$(FLOW_WORK)/place.odb: $(FLOW_WORK)/floorplan.odb flow/hold_mux_nets.tcl flow/connect.tcl flow/port_buffers.tcl flow/dividers.tcl flow/picture.py
 	@echo "flow: global placement"
 	@start=$$(date +%s); \
 	$(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
