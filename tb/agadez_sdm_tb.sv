@@ -275,6 +275,9 @@ module agadez_sdm_tb
     finished = 1;
     $display("[edge %0d] end of %s: %0d words checked, %0d bus transfers", core_edge, test,
              u_framer.words_checked, u_ahb.transfers);
+    if (u_channelizer.strays_sent > 0) begin
+      $display("%0d beats sent to streams without slots", u_channelizer.strays_sent);
+    end
     if (bank_check_bound) begin
       $display("bank reads: %0d checked, %0d fill passes seen", bank_reads_checked, fill_passes_checked);
     end
@@ -474,6 +477,9 @@ module agadez_sdm_tb
         end
         OP_HOLD: begin
           hold_until[entry[37:32]] = base + longint'(entry[31:0]);
+        end
+        OP_STRAY: begin
+          stray_until[entry[37:32]] = base + longint'(entry[31:0]);
         end
         OP_LATENCY: begin
           extra = case_memory[pc];

@@ -21,6 +21,7 @@ module sdm_tb_channelizer
   bit running;
   int junk_stream;
   int beats_sent;
+  int strays_sent;
   bit trace;
 
   initial begin
@@ -33,11 +34,13 @@ module sdm_tb_channelizer
     next_half_odd = 0;
     junk_stream = 0;
     beats_sent = 0;
+    strays_sent = 0;
     trace = $test$plusargs("trace");
     /*verilator unroll_disable*/
     for (int s = 0; s < STREAMS; s++) begin
       epoch[s] = -1;
       hold_until[s] = 0;
+      stray_until[s] = 0;
       passes[s] = 0;
       due[s] = 0;
       sent[s] = 0;
@@ -106,6 +109,17 @@ module sdm_tb_channelizer
       end
     end
     return best;
+  endfunction
+
+  // Pick the lowest stream without slots that still has stray beats to send
+  function automatic int pick_stray();
+    /*verilator unroll_disable*/
+    for (int s = 0; s < STREAMS; s++) begin
+      if (slots_of[s] == 0 && core_edge < stray_until[s]) begin
+        return s;
+      end
+    end
+    return -1;
   endfunction
 
   function automatic logic [31:0] beat_data(int stream, int number);
@@ -182,7 +196,14 @@ module sdm_tb_channelizer
           sent[stream]++;
           beats_sent++;
         end else begin
-          ing_tvalid <= 0;
+          // Fill an idle cycle with a beat of a stream without slots, which the block must ignore
+          automatic int stray = pick_stray();
+          ing_tvalid <= stray >= 0;
+          if (stray >= 0) begin
+            ing_tdest <= 6'(stray);
+            ing_tdata <= {16'h5A5A ^ 16'(strays_sent), 16'(edge_now)};
+            strays_sent++;
+          end
         end
       end else begin
         ing_tvalid <= 0;

@@ -28,6 +28,7 @@ package sdm_tb_pkg;
   localparam logic [7:0] OP_NOTE = 8'h0D;
   localparam logic [7:0] OP_HOLD = 8'h0E;
   localparam logic [7:0] OP_EXTRA = 8'h0F;
+  localparam logic [7:0] OP_STRAY = 8'h10;
 
   localparam logic [15:0] ADDRESS_SWAP = 16'h000C;
   localparam logic [15:0] ADDRESS_RESTART_MASK0 = 16'h001C;
@@ -61,6 +62,7 @@ package sdm_tb_pkg;
   // stream epochs, counted at every restart
   int epoch [STREAMS];
   longint hold_until [STREAMS];
+  longint stray_until [STREAMS];
 
   // measurements
   int latency_stream;

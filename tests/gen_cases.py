@@ -30,6 +30,7 @@ OP_RESET_DURING = 0x0C
 OP_NOTE = 0x0D
 OP_HOLD = 0x0E
 OP_EXTRA = 0x0F
+OP_STRAY = 0x10
 
 # access flags
 EXPECT_ERROR = 1 << 16
@@ -402,6 +403,22 @@ class Plan:
         self.entries.append((OP_HOLD, stream, until - self.base))
         self.block.hold[stream] = until
 
+    def stray_beats(self, stream, until):
+        """Send beats of a stream without slots in every idle ingress cycle until an edge; returns their number."""
+        if self.early != self.late:
+            raise PlanError(f"{self.name}: stray beats need a wait before them")
+        start = self.late
+        if slot_counts(self.block.active)[stream] or self.block.armed["swap"] is not None:
+            raise PlanError(f"{self.name}: stream {stream} may have slots during its stray beats")
+        self.entries.append((OP_STRAY, stream, until - self.base))
+        self.wait(until)
+
+        # count the clk_half edges from frame 0 on that carry no beat of the schedule
+        captured = {edge for epochs in self.block.epochs for epoch in epochs for edge in epoch.captures}
+        first = max(start, self.block.sync_edge + FIRST_ISSUE)
+        first += (first - self.block.sync_edge) % 2
+        return sum(1 for edge in range(first, until, 2) if edge + 2 not in captured)
+
     def measure_latency(self, stream, sample, word, count):
         """Measure from the capture of a sample's beat to egr_tvalid of its word; the value is set at the end."""
         self.entries.append((OP_LATENCY, (count << 8) | stream, (word << 16) | sample))
@@ -664,6 +681,13 @@ def case_swaps():
     plan.note("shadow write while armed")
     write_refused(plan, "swap", shadow_address(0), 0x40 | 10)
     plan.wait_frame(restart_frame + 10)
+
+    # beats of a stream that never has slots, enough for twice the write queue's 161 words
+    plan.note("beats of stream 5, which has no slots")
+    beats = plan.stray_beats(5, plan.frame_edge(restart_frame + 48))
+    plan.note(f"{beats} beats of stream 5 sent, none may reach the alignment")
+    if beats < 4 * 161:
+        raise PlanError(f"swaps: only {beats} beats of stream 5 fit in the idle ingress cycles")
     closing_checks(plan, streams)
     plan.end(plan.late + DRAIN)
     return plan
@@ -680,6 +704,39 @@ def bank_run(block, first_edge, last_edge):
         previous = bank
         best = max(best, run)
     return best
+
+
+def longest_read_run(block, first_edge, last_edge):
+    """First longest run of reads on one bank in the window, as (reads, first edge, last edge)."""
+    best = (0, None, None)
+    run = None
+    previous = None
+    for edge, bank, _ in block.reads:
+        if not first_edge <= edge < last_edge:
+            continue
+        run = (run[0] + 1, run[1], edge) if bank == previous else (1, edge, edge)
+        previous = bank
+        if run[0] > best[0]:
+            best = run
+    return best
+
+
+def queue_words(block, first_edge, last_edge):
+    """Words that the model puts in the write queue over a read run: parked at its start, completed during it."""
+    parked = completed = 0
+    for stream in range(NUM_STREAMS):
+        for epoch in block.epochs[stream]:
+            if epoch.start_edge > first_edge or (epoch.end_edge is not None and epoch.end_edge <= last_edge):
+                continue
+            beats = epoch.captures
+            for word in range(len(beats) // 2):
+                complete = max(beats[2 * word], beats[2 * word + 1])
+                freed = epoch.read_edges.get(word - 16)
+                if word >= 16 and complete <= first_edge and (freed is None or freed >= first_edge):
+                    parked += 1
+                elif first_edge < complete <= last_edge:
+                    completed += 1
+    return parked, completed
 
 
 def case_trim_edges(shift=None):
@@ -704,7 +761,7 @@ def case_trim_edges(shift=None):
     for stream in singles:
         trims[stream] = 4 * ((stream + shift) % 4) + 43
     extra = list(range(56, 62))
-    streams = singles + extra + [wide]
+    streams = singles + extra + [62, wide]
     rows = {s: coefficient_row(s) for s in streams}
     table_b = list(table_a)
     for k in range(8):
@@ -729,18 +786,63 @@ def case_trim_edges(shift=None):
     plan.wait_frame(restart_frame + 16)
     plan.note("8-slot stream at trim 0")
 
+    # every stream single-slot at trim 63, the write queue at its depth
+    table_c = list(table_b)
+    table_c[32] = 62
+    plan.queue_words = reads_on_one_bank(plan, table_c)
+
     # 2-slot stream at trim 63 among single-slot streams
     plan.note("2-slot stream at trim 63")
-    plan.write_trim(wide, 63)
+    for stream in extra:
+        plan.write_trim(stream, trims[stream])
     plan.write_shadow(table_b)
+    plan.write_mask("restart", sum(1 << s for s in extra + [wide]))
     swap_frame = plan.next_target(SWAP_CHECK) + 2
     plan.request("swap", swap_frame)
     plan.request("restart", swap_frame)
     plan.wait_frame(swap_frame + 64)
-    closing_checks(plan, [wide, 0, 56, 61])
+    closing_checks(plan, [wide, 0, 56, 61, 62])
     plan.end(plan.late + DRAIN)
     plan.bank_run = run
     return plan
+
+
+def reads_on_one_bank(plan, table):
+    """Run 64 single-slot streams at trim 63 whose reads of a frame all fall on one bank."""
+    plan.note("64 single-slot streams at trim 63, all reads of a frame on one bank")
+    for stream in range(NUM_STREAMS):
+        if plan.block.trim_register[stream] != 63:
+            plan.write_trim(stream, 63)
+    plan.write_shadow(table)
+
+    # Restart the streams with s mod 4 = k on a frame 4k after the first group, modulo 16. In the frame
+    # in which the first group reads word w, stream s then reads word w - (s mod 4), in bank w for every s.
+    groups = [sum(1 << s for s in range(NUM_STREAMS) if s % 4 == k) for k in range(4)]
+    plan.write_mask("restart", groups[0])
+    first = plan.next_target(SWAP_CHECK) + 1
+    plan.request("swap", first)
+    plan.request("restart", first)
+    frame = first
+    for k in range(1, 4):
+        plan.wait_frame(frame)
+        plan.write_mask("restart", groups[k])
+        frame = plan.next_target(CORE_ACCESS)
+        frame += (first + 4 * k - frame) % 16
+        plan.request("restart", frame)
+
+    # The first run of 64 reads comes 75 passes after the last restart. The words completed during it are
+    # read 72 passes later and leave in an egress word within 16 more, so run on for 176 frames.
+    plan.wait_frame(frame + 176)
+    run, start, stop = longest_read_run(plan.block, plan.frame_edge(frame), plan.late)
+    parked, completed = queue_words(plan.block, start, stop)
+    plan.note(f"run of {run} reads on one bank: {parked} words parked at its start and {completed} completed "
+              f"during it, {parked + completed} of 161 entries")
+
+    # The queue fills its lowest free entry, so entry 155 holds a word only with 156 words queued
+    if run != NUM_STREAMS or parked + completed < 156:
+        raise PlanError(f"{plan.name}: a run of {run} reads with {parked + completed} queued words leaves the last "
+                        f"entries of the write queue unused")
+    return parked + completed
 
 
 def case_overload():
@@ -1442,6 +1544,7 @@ def main():
         path = os.path.join(arguments.out, f"{name}.hex")
         entries, words, overloads, underruns = plan.emit(path, "tests/gen_cases.py")
         extra = f", bank read run {plan.bank_run}" if hasattr(plan, "bank_run") else ""
+        extra += f", {plan.queue_words} words queued at the longest read run" if hasattr(plan, "queue_words") else ""
         extra += f", latency {plan.latency} core cycles" if hasattr(plan, "latency") else ""
         print(f"{name}: {entries} entries, {words} words, {overloads} overloads, {underruns} underrun passes, "
               f"stop at edge {plan.stop}{extra}")
