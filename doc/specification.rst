@@ -222,7 +222,7 @@ Word ``x`` shares its ring entry with word ``x-16``, which is read at pass ``4x 
 Write queue depth
 -----------------
 
-In every core cycle each bank that no read uses takes the oldest eligible word queued for it. An eligible word waits only while reads use its bank. A word completes only on an odd beat, and beats arrive at most one per ``clk_half`` cycle, so at most 32 words complete during a 64-cycle run of reads on one bank. When such a run begins, at most one eligible word waits for that bank. A parked word that the run releases was already counted as parked.
+In every core cycle the queue writes its lowest-numbered eligible word, to any bank that the next read leaves free. A word completes only on an odd beat, and beats arrive at most one per ``clk_half`` cycle, so at most one word completes in two cycles and the writes outpace the completions. An eligible word therefore waits only while reads use its bank, and at most 32 words complete during a 64-cycle run of reads on one bank. When such a run begins, at most one eligible word waits for that bank. A parked word that the run releases was already counted as parked.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +239,7 @@ In every core cycle each bank that no read uses takes the oldest eligible word q
    * - **write queue depth**
      - **161**
 
-Under the ingress schedule the queue therefore never overflows and no pass underruns, at any trim from 0 to 63. After a restart of some streams the queue sweeps its entries two a cycle, in 81 cycles, which ends before the first read of a restarted stream, 12 passes or at least 96 cycles after the restart.
+Under the ingress schedule the queue therefore never overflows and no pass underruns, at any trim from 0 to 63. The testbench's ``trim_edges`` run puts all 64 streams at trim 63 with their reads on one bank, and the case generator counts 159 words in the queue at its fullest. After a restart of some streams the queue sweeps its entries two a cycle, in 81 cycles, which ends before the first read of a restarted stream, 12 passes or at least 96 cycles after the restart.
 
 Egress arbiter
 ==============
