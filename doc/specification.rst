@@ -542,9 +542,9 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=workload``
      - sustained full table, prints ``FIGURE samples_per_cycle``
    * - ``test=swaps``
-     - table and coefficient swaps late in a frame and at a target frame, writes while a swap or flip is armed
+     - table and coefficient swaps late in a frame and at a target frame, writes while a swap or flip is armed, beats for a stream without slots in idle ingress cycles
    * - ``test=trim_edges``
-     - trims 0 and 63, an 8-slot stream beside the longest read run on one bank, a 2-slot stream among single-slot streams
+     - trims 0 and 63, an 8-slot stream beside the longest read run on one bank, a 2-slot stream among single-slot streams, all 64 streams at trim 63 with their reads on one bank (the fullest write queue)
    * - ``test=restart_trim``
      - streams removed and restored by swaps, RESTART requests, trims changed in traffic, an old beat captured on the edge that restarts its stream, an underrun in the last pass before a restart
    * - ``test=overload``
@@ -559,3 +559,7 @@ A bit-exact reference model follows this specification and the interface documen
      - 20 resets with sync at random offsets, prints ``FIGURE latency_spread_cycles`` and checks the latency against the egress timing
    * - ``test=ahb_errors``
      - refused requests, bad sizes and addresses, accesses while the core is in reset, writes to the flag-clear registers
+   * - ``test=sync_phase``
+     - a sync captured on each of the first four core edges after the core reset's release, from each divider phase, with the egress on E0+8+4k edges and the first word on I+144
+   * - ``test=full_tables``
+     - two full tables on which K = 8 underran (a 4-slot and a 5-slot stream behind many larger streams), after a swap and after a sync, with no UNDERRUN bit set
