@@ -82,3 +82,6 @@ signoff-42,2026-12-26,befa7e7,sign-off of run-42 after the swap ECO: SIGNOFF FAI
 grt-42q,2026-12-26,1ba128f+,"global route of cts-42q (spread bound 40 um, four 12-tap levels); own estimate: setup SS; register clock slew at TT 36.7 ps",-121.0,-3064.2,,0,,,,
 run-43,2026-12-26,20051a3,"make signoff THREADS=10 from a clean checkout, one invocation (release run): detailed route to no violation in 6 passes (2544 s); pre-ECO sign-off setup SS",-156.9,-9017,-45.8,0,0,,,4346
 signoff-43,2026-12-26,20051a3,sign-off of run-43 after the swap ECO (455 swaps): SIGNOFF FAIL (slack: shift hold from scan_in; clocks: TT slew 88.2 ps; rebuilt); own clock targets miss clk_core insertion 382.0 ps and skew 87.1 ps at SS,3.9,,-33.7,0,0,15831.7,95288,
+trial-44,2026-12-26,1a68383+,"clock tree of a trial with the new clock control, K = 8 and the shift hold repair seeing the gated registers (THREADS=8); setup SS at the tree stage; hold buffers 2,019 at SS, 621 func FF, 4,240 shift FF",-0.0,,25.6,,,,,6880
+run-44a,2026-12-26,13b2306,"make signoff THREADS=10 from a clean checkout: global placement stopped on RSZ-3006 (the timing-driven repair buffering scan_clk in front of the held bus mux)",,,,,,,,
+run-44,2026-12-26,fa0f7b8,"make signoff THREADS=10 from a clean checkout: global route stopped with 147 overflows after 30 congestion iterations (GRT-0116); setup SS at the tree stage; hold buffers 4,142 at SS, 958 func FF, 5,759 shift FF",-17.2,,19.6,147,,,,10859
