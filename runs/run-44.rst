@@ -47,7 +47,22 @@ Global route
 
 With the new layer adjustments the global route ended with no overflow
 after 21 congestion iterations (44.9 % usage; M2 62.3 %, M3 58.3 %, M4
-53.7 %). Its setup repair started from -299.3 ps at SS on 1,788 endpoints
-(the write queue's write pick, ``write_select_q[145]``) and stood at
--144.0 ps on a clock-gate enable (``g_entry[40]`` clone 5) after 1,471
-moves.
+53.7 %). The repair after it buffered 482 nets (1,036 buffers) for the 30 % slew
+and 20 % capacitance margins. Its setup repair started from -299.3 ps at SS
+on 1,788 endpoints (the write queue's write pick, ``write_select_q[145]``)
+and ended at -144.1 ps on 1,054 endpoints (TNS -18.2 ns), on a clock-gate
+enable (``g_entry[40]`` clone 5)::
+
+     final |       0 |    1840 |      220 |      6 |    92 |    +0.2% | -144.118 |   -18196.3 |   -36510.1 |   1054 | u_align.u_write_queue.g_entry\[40\].u_gate.u_cell_clone5/ENA
+
+Its hold repair found 178 endpoints and left -25.0 ps on a scan input
+(``sweep_step_q[54]``) after 3 buffers. The stage took 3,086 s, most of it
+in the congestion iterations and the setup repair.
+
+The 97-word queue's worst paths were the forward flag into the banks' write
+data. With 161 words the write pick and the push select run through a
+161-way prefix OR, and each entry's gate enable is decoded from it and
+carried to 1,125 clones spread over the west half, so the enable reaches a
+clone late while the clone's own clock comes early from the tree. This is
+the cause of the setup miss on the estimate. It needs a registered enable
+per entry or a queue split in two, which this run does not have.

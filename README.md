@@ -8,9 +8,13 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 The design is **not signed off**. Signed off means one `make signoff` from a clean checkout that ends in SIGNOFF PASS with the own scripts passing, and no run has done that yet. The one SIGNOFF PASS so far, signoff-39 on eco-38, came from four ECO rounds made in steps with hand lists on an older tree, which make does not repeat (runs/eco-38.rst).
 
-The release run is run-43: `make signoff THREADS=10` in a fresh clone of 20051a3 with build/ on an empty folder, one invocation, started 2 h 51 min into a working session and took 8,278 s (2 h 18 min) at 10 threads, hand-off views and own scripts included. It ended in SIGNOFF FAIL on three checks, with every other check of the sign-off passing: hold in shift from the scan_in ports (-33.7 ps at SS on 5 endpoints), clock slew at TT (88.2 ps on 79 pins), and the rebuilt check (views/ still held run-40's models). Of the own scripts, the floorplan check, SLVT share and four-state pass, the clock-target script misses clk_core's insertion and skew at SS (382.0 and 87.1 ps), and the scan-shift script lacked a model of the new clock gates (runs/run-43.rst). Release 1.0 is not tagged, since the run is not signed off; its hand-off views were built and checked in the same run.
+This pass mended three defects and laid the block out once more (run-44, runs/run-44.rst):
 
-This pass replaced the clock trees below the root muxes with trees of the project's own (specification section "Clock tree", runs/cts-42.rst): every clock gate is cloned per 12 of its registers and placed among them, the ungated registers hang in groups of 20 on a buffer, and these taps are split four ways per level three times; the divided clocks are built alike, each divider on a repeater of its own. With it the hold repairs need 3,028 buffers instead of 15,602 (run-42), the detailed route ends with no violation after five or six passes in 33 to 42 minutes instead of stopping after pass 4 with 70 left after 2.9 hours, and clk_core's insertion falls from 540.0 to 382.0 ps at SS.
+- A sync captured on the first or second core edge after the core reset's release left both divided clocks one core edge out of phase. The dividers now hold against a phase counter loaded on E0+1 (specification, Sync and restart), and the bench run `sync_phase` checks a sync on each of R2+1 to R2+4 from every divider phase.
+- Some valid full tables starved a stream, so its passes underran at K = 8. The specification now bounds the schedule's lateness by proof for every slot count (section Alignment), the minimum delay is 12 samples, trim 63 parks two words per stream, and the write queue holds 161 words. The bench run `full_tables` checks the two tables that underran. The latency case is still 134 core cycles.
+- The hold repairs in shift timed no register behind a clock gate, since the kit's clock-gate views pass no clock with the test enable held at 1. They now free `scan_en` at the gates and hold each register's SE at 1, and every session that times a mode stops when a register has no clock arrival (flow/unclocked.tcl; seen to stop on 14,189 registers with the old setup, runs/trial-44.rst).
+
+RUN44_STATE
 
 | target | required | release run-43 (signoff-43, 20051a3) | previous release run-40 (signoff-40, a4b80f5) |
 |---|---|---|---|
@@ -43,16 +47,16 @@ Stage times of run-43 at 10 threads: synthesis 86 s, floorplan 44 s, global plac
 
 Closed:
 
-- The specification, interface and design review documents, with the minimum delay (8 samples), write-queue depth (97 words), reset lengths, restart rules and register map derived, the size per unit at synthesis with the reason for each overrun (runs/size-42.rst), and the clock tree plan with its review (design review DR-19 to DR-27).
-- The bit-exact reference model with its own tests, the case generator and ten generated cases.
-- The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers. NUM_SECTIONS stays 4: the four sections take 19.3 % of the 91,247 synthesized cells, so no setting comes near the plan's 44,000, and the overrun lies in the alignment (47,903 cells against 13,000), the scheduler (13,379 against 2,500) and the packer (7,204 against 2,000), whose per-entry and per-stream state is built from flops.
-- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees, hold repair per corner and mode on placement wires and again on the global route's wires, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
+- The specification, interface and design review documents, with the schedule's lateness bounded by proof and the minimum delay (12 samples), parked words (two per stream at trim 63) and write-queue depth (161 words) derived from it, reset lengths, restart rules and register map derived, the size per unit at synthesis with the reason for each overrun (runs/size-42.rst), and the clock tree plan with its review (design review DR-19 to DR-27).
+- The bit-exact reference model with its own tests, the case generator and twelve generated cases, among them `sync_phase` (a sync on each of the first four core edges after the core reset's release, from every divider phase) and `full_tables` (two full tables that underran at K = 8); `trim_edges` fills the write queue to 159 of 161 words by the generator's count.
+- The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers, 105,555 cells at synthesis with the 161-word queue. NUM_SECTIONS stays 4: the four sections took 19.3 % of the 91,247 synthesized cells with the 97-word queue (runs/size-42.rst), so no setting comes near the plan's 44,000, and the overrun lies in the alignment (47,903 cells against 13,000), the scheduler (13,379 against 2,500) and the packer (7,204 against 2,000), whose per-entry and per-stream state is built from flops.
+- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees, hold repair per corner and mode on placement wires with every gated register timed in shift and again on the global route's wires, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
 - Clock tree: the divided clocks' insertion and both crossings within their limits at SS and FF, and clk_core's at FF (run-43); clk_core's insertion from 540.0 to 382.0 ps at SS.
 - Routing: the whole detailed route converges (run-42: 33,172, 4,952, 4,079, 107 and 0 violations over five passes in 1,997 s at 12 threads, against run-40's 46,754 to 70 in 10,555 s, cut after pass 4); sign-off's routing check, the kit's DRC deck and LVS found nothing on run-42 and run-43.
 - Utilization within the floorplan check's band (57.1 % routed on run-43, against 60.1 % on run-40); signal slew and capacitance met (run-43), by a 30 % slew margin at global route with no buffer removal and a buffer for each cloned gate's scan enables.
 - Setup at every corner after the swap ECO (run-43: +3.9 ps at SS), with the write queue's forward flag into the banks' write data still the worst path; before the ECO, sign-off's setup at SS was -20.7 ps on run-42 against -99.5 ps on run-40.
 - Hand-off views (`make views`, run inside `make signoff`): GDS, LEF abstract, func timing models at SS and FF, the netlist, sign-off's SPEF and the hub's SDC of each mode with the port budgets as numbers; `make abstract-check` reads them as the hub would (19 items; seen to fail on a moved pin and an edited arc), and sign-off's rebuilt check holds views/ to the built ones. Integration notes for the hub (doc/integration.rst), and `make latency` (134 core cycles, 126.118 ns).
-- CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check.
+- CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. A rehearsal on a clean clone of 4319290 with an empty HOME passed in 1,543 s.
 
 Open (signoff/pending lists the three sign-off misses of run-43 and the own clock-target and scan-shift misses):
 
