@@ -14,7 +14,9 @@ This pass mended three defects and laid the block out once more (run-44, runs/ru
 - Some valid full tables starved a stream, so its passes underran at K = 8. The specification now bounds the schedule's lateness by proof for every slot count (section Alignment), the minimum delay is 12 samples, trim 63 parks two words per stream, and the write queue holds 161 words. The bench run `full_tables` checks the two tables that underran. The latency case is still 134 core cycles.
 - The hold repairs in shift timed no register behind a clock gate, since the kit's clock-gate views pass no clock with the test enable held at 1. They now free `scan_en` at the gates and hold each register's SE at 1, and every session that times a mode stops when a register has no clock arrival (flow/unclocked.tcl; seen to stop on 14,189 registers with the old setup, runs/trial-44.rst).
 
-RUN44_STATE
+Run-44 is the layout of these mends, and it has not reached sign-off. It is `make signoff THREADS=10` in fresh clones with build/ on an empty folder: the start at 13b2306 stopped in global placement, where the timing-driven repair tried to buffer `scan_clk` in front of the held bus mux (fixed in fa0f7b8); the start at fa0f7b8 stopped at the global route with 147 overflows around the north-west coefficient macros' channel (fixed in a267eea by reserving 5 % less of M2 and M4 to M7); the same build then went on from the clock-tree database at a267eea. The 161-word queue costs area and timing: 105,555 cells at synthesis against 91,857 with 97 words, 63.2 % at placement, 10,859 hold buffers (4,142 at SS in the tree stage, 958 at FF in func, 5,759 at FF in shift with the gated registers timed), and setup at SS on the global route's estimate of -144.1 ps on 1,054 endpoints, on the write queue's gate enables, against run-42's -9.0 ps at the same point. The detailed route's first pass left 60,987 violations (run-43: 34,937). RUN44_ROUTE
+
+The figures in the table below are still those of the last release run, run-43 at 20051a3, which none of this pass's mends had.
 
 | target | required | release run-43 (signoff-43, 20051a3) | previous release run-40 (signoff-40, a4b80f5) |
 |---|---|---|---|
@@ -60,19 +62,22 @@ Closed:
 
 Open (signoff/pending lists the three sign-off misses of run-43 and the own clock-target and scan-shift misses):
 
-- The release is not signed off, and release 1.0 is not tagged. The next release run must start a session, from a commit whose flow includes the fixes below, and then run again with its own views committed, since the rebuilt check compares views/ with the ones just built.
-- Hold in shift from the scan_in ports: -33.7 ps at SS on 5 endpoints after extraction (run-43), -25.2 ps on run-42, while placement and global-route wires show none and the swap ECO has no cell to slow. Not traced to its cause.
-- Clock slew at TT (88.2 ps on 79 pins) and clk_core's insertion and skew at SS (382.0 and 87.1 ps): the write-queue clones whose registers spread furthest are both slow and late. A spread bound with a fourth tree level (cts-42q) fixed the slew on the global route's estimate (36.7 ps) but cost setup there (-121.0 ps), so it is not in the flow; five attempts on the insertion target are now recorded (cts-20, cts-24, cts-26, cts-41, cts-42).
-- Margins: func hold at FF is +1.3 ps and setup at SS +3.9 ps on run-43, below the 5 ps of hold asked at FF.
-- The scan-shift script's models of the ICGx5 clock gates were added after run-43 (it passed on run-42's netlist with them).
+- The release is not signed off, and release 1.0 is not tagged. Run-44, the layout of this pass's mends, had not finished its detailed route when this README was written; its sign-off, and a release run from one clean checkout run twice for the rebuilt check, are still to come.
+- Setup with the 161-word write queue: -144.1 ps at SS on the global route's estimate (run-44), on the gate enables that the queue's 161-way push select drives to 1,125 clones. The queue needs a registered enable per entry, or a split into two queues, before the block can meet setup at this depth.
+- Congestion and size: the placed core is at 63.2 %, the hold repairs inserted 10,859 buffers, and the detailed route starts from 60,987 violations (run-44). The floorplan check's band now ends at 70 %, the placer's density target, since the die is at its area goal.
+- Hold in shift from the scan_in ports (-33.7 ps at SS on run-43): its cause was the hold repair's blindness to gated registers, mended in this pass (flow/unclocked.tcl); the sign-off figure waits for run-44.
+- Clock slew at TT (88.2 ps on 79 pins) and clk_core's insertion and skew at SS (382.0 and 87.1 ps) on run-43: the write-queue clones whose registers spread furthest are both slow and late, and the queue now has 64 more entries. A spread bound with a fourth tree level (cts-42q) fixed the slew on the global route's estimate (36.7 ps) but cost setup there (-121.0 ps), so it is not in the flow; five attempts on the insertion target are recorded (cts-20, cts-24, cts-26, cts-41, cts-42).
+- Margins: func hold at FF was +1.3 ps and setup at SS +3.9 ps on run-43, below the 5 ps of hold asked at FF.
+- The scan-shift script has not run on a netlist with the ICGx5 models since run-42's (8 chains, 21,925 flops).
+- The lateness bounds are proved but not claimed to be reached; a sharper bound for 4 and 5 slots could allow K = 11, which would change neither the parked words nor the queue.
 - A second hold repair on the global route's wires (run-43) cost setup at SS, which sessions of one corner cannot see, and is withdrawn; a repair that sees both corners is not written.
 - Setup estimates: the global-route estimate is optimistic on the banks' write-data paths; the calibrated wire model (runs/setup-rc-42.tcl) is not in the flow.
-- The hub needs multicycles on the divided-clock ports, which the models cannot carry; the models hold func only and no OCV, and clock-to-output arcs only the maximum delay (doc/integration.rst). The integration notes' figures other than the misses are mostly run-40's.
-- Weaknesses carried over: the ECO route's DRT-1231 stops with no pre-check; mutant 107 survives in sign-off (bound check in `make bench` catches it); placement is sensitive to small RTL changes; the pin placer does not keep bit order along the edges.
+- The hub needs multicycles on the divided-clock ports, which the models cannot carry; the models hold func only and no OCV, and clock-to-output arcs only the maximum delay (doc/integration.rst). The integration notes' figures other than the misses are mostly run-40's and run-43's, with the 97-word queue.
+- Weaknesses carried over: the ECO route's DRT-1231 stops with no pre-check; one mutant of sign-off's sample (c1_live stuck at 1, which only adds bank reads in fill passes) survives from the ports, and the bank-read check of `make bench` catches it; placement is sensitive to small RTL changes; the pin placer does not keep bit order along the edges.
 
 ## RTL freeze
 
-The RTL was frozen at commit 5b4335d and is frozen again at commit cce4547. The change between them has its reason from a failing test: sign-off's gate-level simulation from random power-up states found the AHB slave's held-address flag keeping itself set through HREADY, so that HREADYOUT stayed low through a reset; the flag pair now clears one edge into any reset. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. At 54 % utilization at placement, with the 9 % that the scan swap adds to the synthesized 18,043 um2 of cells and macros, the netlist gives a core of 241.92 by 151.20 um (36,578 um2) and a die of 246.24 by 155.52 um (38,295 um2).
+The RTL was frozen at commit 5b4335d, again at cce4547, and is frozen now at 1c518ac. Each change since the first has its reason from a failing test, named in its commit: sign-off's gate-level simulation from random power-up states found the AHB slave's held-address flag keeping itself set through HREADY (cce4547), the bench run `sync_phase` found the divided clocks one core edge out of phase after a sync on the first or second core edge after the core reset's release (784f202), and the bench run `full_tables` found passes underrunning on two full tables at K = 8 (1c518ac). From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit. The die of 246.24 by 155.52 um (38,295 um2) was sized for 54 % utilization at placement with the 97-word queue, and it stands at the 38,300 um2 goal, so the 161-word queue takes the placed core to 63.2 %.
 
 ## Using the repository
 
@@ -84,7 +89,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make signoff THREADS=12` | the flow to GDS, sign-off's SPEF and the hand-off views, then the whole sign-off and the own scan-shift, four-state, clock-target, SLVT, floorplan and abstract scripts on the layout; from a clean checkout 2 h 18 min at 10 threads (run-43), with the detailed route run to no violation (37 GB at its peak) |
 | `make views`, `make views-commit`, `make abstract-check`, `make abstract-check-negative` | the hand-off views from the final database and sign-off's SPEF (`VIEWS_DB`, `VIEWS_SPEF_DIR`), their copy into `views/` for sign-off's rebuilt check, the abstract check, and the check's run on two bad copies, which must fail |
 | `make latency` | the testbench's latency run alone, printed in core cycles and ns (`LATENCY_LOG` reads a bench output instead) |
-| `make bench` | the ten testbench runs in Verilator, with their times and figures |
+| `make bench` | the twelve testbench runs in Verilator, with their times and figures |
 | `make model-test` | the reference model's own tests |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lint`, `make rtl-synth-check` | Verilator lint and a generic synthesis of the top |
