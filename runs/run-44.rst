@@ -66,3 +66,40 @@ carried to 1,125 clones spread over the west half, so the enable reaches a
 clone late while the clone's own clock comes early from the tree. This is
 the cause of the setup miss on the estimate. It needs a registered enable
 per entry or a queue split in two, which this run does not have.
+
+Detailed route
+--------------
+
+The detailed route ended with no violation after eight passes (60,987,
+13,374, 11,324, 532, 17, 2, 2 and 0) in 6,317 s at 10 threads, with a peak
+of 45.5 GB, against run-43's six passes from 34,937 in 2,544 s and 37.0 GB.
+The 48 GB machine had 2 GB free at the peak, so a route of this size needs
+fewer threads or nothing else running beside it.
+
+Sign-off's slack before the ECO
+-------------------------------
+
+The final stage took 626 s. The ECO round's first step, sign-off's slack
+check on the routed database (``signoff run --only slack`` into
+build/flow/eco_timing, SPEF per corner), gave these worst paths; the session
+ended before the ECO's swaps, the hand-off views and the whole sign-off::
+
+  setup/func/SS  -0.2362 ns at u_align.u_write_queue.g_entry[8].u_gate.u_cell_clone5 (gate enable); the banks' write data -0.2200 ns
+  hold/func/SS   -0.0525 ns
+  hold/func/FF   -0.0963 ns, u_align.w1_stream_q[0] to u_align.u_write_queue.g_entry[132].bank_q[1]
+  hold/shift/SS  -0.1380 ns
+  hold/shift/FF  -0.2053 ns, ing_tdata[18] to u_ingress.port_data_q[18]; -0.1784 ns, rst_n to u_clocks.u_half_reset.stage1_q
+
+The scan_in misses of run-43 are gone from the worst paths of shift, but
+shift now misses on the functional input ports (ingress data and
+``rst_n``) by up to 205 ps at FF, and func misses hold into write-queue
+entries by 96 ps at FF and setup on the gate enables by 236 ps at SS. None
+of these was traced in this session. The tester's input budgets count from
+the mean clock arrival at the registers, and with 161 entries that mean
+moved into the write queue, which is a lead for the port misses.
+
+What was not run
+----------------
+
+The ECO's swaps, the hand-off views, the whole sign-off and the own scripts
+on the layout did not run; the session stopped during the ECO round.

@@ -85,3 +85,4 @@ signoff-43,2026-12-26,20051a3,sign-off of run-43 after the swap ECO (455 swaps):
 trial-44,2026-12-26,1a68383+,"clock tree of a trial with the new clock control, K = 8 and the shift hold repair seeing the gated registers (THREADS=8); setup SS at the tree stage; hold buffers 2,019 at SS, 621 func FF, 4,240 shift FF",-0.0,,25.6,,,,,6880
 run-44a,2026-12-26,13b2306,"make signoff THREADS=10 from a clean checkout: global placement stopped on RSZ-3006 (the timing-driven repair buffering scan_clk in front of the held bus mux)",,,,,,,,
 run-44,2026-12-26,fa0f7b8,"make signoff THREADS=10 from a clean checkout: global route stopped with 147 overflows after 30 congestion iterations (GRT-0116); setup SS at the tree stage; hold buffers 4,142 at SS, 958 func FF, 5,759 shift FF",-17.2,,19.6,147,,,,10859
+run-44,2026-12-26,a267eea,"run-44 resumed from the clock-tree database: global route with no overflow after 21 iterations (3,086 s), detailed route to no violation in 8 passes (6,317 s, 45.5 GB peak at 10 threads), final stage; sign-off's slack check before the ECO: setup SS, hold func FF (shift FF -205.3 ps on the ingress ports); stopped in the ECO round at the session's end",-236.2,,-96.3,0,0,,,10859

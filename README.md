@@ -14,7 +14,7 @@ This pass mended three defects and laid the block out once more (run-44, runs/ru
 - Some valid full tables starved a stream, so its passes underran at K = 8. The specification now bounds the schedule's lateness by proof for every slot count (section Alignment), the minimum delay is 12 samples, trim 63 parks two words per stream, and the write queue holds 161 words. The bench run `full_tables` checks the two tables that underran. The latency case is still 134 core cycles.
 - The hold repairs in shift timed no register behind a clock gate, since the kit's clock-gate views pass no clock with the test enable held at 1. They now free `scan_en` at the gates and hold each register's SE at 1, and every session that times a mode stops when a register has no clock arrival (flow/unclocked.tcl; seen to stop on 14,189 registers with the old setup, runs/trial-44.rst).
 
-Run-44 is the layout of these mends, and it has not reached sign-off. It is `make signoff THREADS=10` in fresh clones with build/ on an empty folder: the start at 13b2306 stopped in global placement, where the timing-driven repair tried to buffer `scan_clk` in front of the held bus mux (fixed in fa0f7b8); the start at fa0f7b8 stopped at the global route with 147 overflows around the north-west coefficient macros' channel (fixed in a267eea by reserving 5 % less of M2 and M4 to M7); the same build then went on from the clock-tree database at a267eea. The 161-word queue costs area and timing: 105,555 cells at synthesis against 91,857 with 97 words, 63.2 % at placement, 10,859 hold buffers (4,142 at SS in the tree stage, 958 at FF in func, 5,759 at FF in shift with the gated registers timed), and setup at SS on the global route's estimate of -144.1 ps on 1,054 endpoints, on the write queue's gate enables, against run-42's -9.0 ps at the same point. The detailed route's first pass left 60,987 violations (run-43: 34,937). RUN44_ROUTE
+Run-44 is the layout of these mends, and it has not reached sign-off. It is `make signoff THREADS=10` in fresh clones with build/ on an empty folder: the start at 13b2306 stopped in global placement, where the timing-driven repair tried to buffer `scan_clk` in front of the held bus mux (fixed in fa0f7b8); the start at fa0f7b8 stopped at the global route with 147 overflows around the north-west coefficient macros' channel (fixed in a267eea by reserving 5 % less of M2 and M4 to M7); the same build then went on from the clock-tree database at a267eea. The 161-word queue costs area and timing: 105,555 cells at synthesis against 91,857 with 97 words, 63.2 % at placement, 10,859 hold buffers (4,142 at SS in the tree stage, 958 at FF in func, 5,759 at FF in shift with the gated registers timed), and setup at SS on the global route's estimate of -144.1 ps on 1,054 endpoints, on the write queue's gate enables, against run-42's -9.0 ps at the same point. The detailed route ended with no violation after eight passes from 60,987 in 6,317 s at 10 threads, with a peak of 45.5 GB (run-43: six passes from 34,937 in 2,544 s, 37.0 GB). Sign-off's slack check on the routed database, which the ECO round runs first, gave setup -236.2 ps at SS (a write-queue gate enable; the banks' write data -220.0 ps), hold in func -96.3 ps at FF (into write-queue entries) and in shift -205.3 ps at FF and -138.0 ps at SS, now on the functional input ports (ingress data, `rst_n`) rather than on scan_in. The session ended during the ECO round, so run-44 has no ECO, views or whole sign-off (runs/run-44.rst).
 
 The figures in the table below are still those of the last release run, run-43 at 20051a3, which none of this pass's mends had.
 
@@ -62,9 +62,9 @@ Closed:
 
 Open (signoff/pending lists the three sign-off misses of run-43 and the own clock-target and scan-shift misses):
 
-- The release is not signed off, and release 1.0 is not tagged. Run-44, the layout of this pass's mends, had not finished its detailed route when this README was written; its sign-off, and a release run from one clean checkout run twice for the rebuilt check, are still to come.
+- The release is not signed off, and release 1.0 is not tagged. Run-44, the layout of this pass's mends, routed to no violation but had not finished its ECO round and sign-off when this README was written; its sign-off, and a release run from one clean checkout run twice for the rebuilt check, are still to come.
 - Setup with the 161-word write queue: -144.1 ps at SS on the global route's estimate (run-44), on the gate enables that the queue's 161-way push select drives to 1,125 clones. The queue needs a registered enable per entry, or a split into two queues, before the block can meet setup at this depth.
-- Congestion and size: the placed core is at 63.2 %, the hold repairs inserted 10,859 buffers, and the detailed route starts from 60,987 violations (run-44). The floorplan check's band now ends at 70 %, the placer's density target, since the die is at its area goal.
+- Congestion and size: the placed core is at 63.2 %, the hold repairs inserted 10,859 buffers, and the detailed route starts from 60,987 violations and peaks at 45.5 GB at 10 threads on a 48 GB machine (run-44). The floorplan check's band now ends at 70 %, the placer's density target, since the die is at its area goal.
 - Hold in shift from the scan_in ports (-33.7 ps at SS on run-43): its cause was the hold repair's blindness to gated registers, mended in this pass (flow/unclocked.tcl); the sign-off figure waits for run-44.
 - Clock slew at TT (88.2 ps on 79 pins) and clk_core's insertion and skew at SS (382.0 and 87.1 ps) on run-43: the write-queue clones whose registers spread furthest are both slow and late, and the queue now has 64 more entries. A spread bound with a fourth tree level (cts-42q) fixed the slew on the global route's estimate (36.7 ps) but cost setup there (-121.0 ps), so it is not in the flow; five attempts on the insertion target are recorded (cts-20, cts-24, cts-26, cts-41, cts-42).
 - Margins: func hold at FF was +1.3 ps and setup at SS +3.9 ps on run-43, below the 5 ps of hold asked at FF.
