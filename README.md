@@ -16,6 +16,8 @@ This pass mended three defects and laid the block out once more (run-44, runs/ru
 
 Run-44 is the layout of these mends, and it has not reached sign-off. It is `make signoff THREADS=10` in fresh clones with build/ on an empty folder: the start at 13b2306 stopped in global placement, where the timing-driven repair tried to buffer `scan_clk` in front of the held bus mux (fixed in fa0f7b8); the start at fa0f7b8 stopped at the global route with 147 overflows around the north-west coefficient macros' channel (fixed in a267eea by reserving 5 % less of M2 and M4 to M7); the same build then went on from the clock-tree database at a267eea. The 161-word queue costs area and timing: 105,555 cells at synthesis against 91,857 with 97 words, 63.2 % at placement, 10,859 hold buffers (4,142 at SS in the tree stage, 958 at FF in func, 5,759 at FF in shift with the gated registers timed), and setup at SS on the global route's estimate of -144.1 ps on 1,054 endpoints, on the write queue's gate enables, against run-42's -9.0 ps at the same point. The detailed route ended with no violation after eight passes from 60,987 in 6,317 s at 10 threads, with a peak of 45.5 GB (run-43: six passes from 34,937 in 2,544 s, 37.0 GB). Sign-off's slack check on the routed database, which the ECO round runs first, gave setup -236.2 ps at SS (a write-queue gate enable; the banks' write data -220.0 ps), hold in func -96.3 ps at FF (into write-queue entries) and in shift -205.3 ps at FF and -138.0 ps at SS, now on the functional input ports (ingress data, `rst_n`) rather than on scan_in. The session ended during the ECO round, so run-44 has no ECO, views or whole sign-off (runs/run-44.rst).
 
+![Routed layout of run-44 before its ECO, written by flow/layout_picture.py from the final stage's GDS](doc/layout_run44.png)
+
 The figures in the table below are still those of the last release run, run-43 at 20051a3, which none of this pass's mends had.
 
 | target | required | release run-43 (signoff-43, 20051a3) | previous release run-40 (signoff-40, a4b80f5) |
