@@ -60,7 +60,7 @@ Closed:
 - Utilization within the floorplan check's band (57.1 % routed on run-43, against 60.1 % on run-40); signal slew and capacitance met (run-43), by a 30 % slew margin at global route with no buffer removal and a buffer for each cloned gate's scan enables.
 - Setup at every corner after the swap ECO (run-43: +3.9 ps at SS), with the write queue's forward flag into the banks' write data still the worst path; before the ECO, sign-off's setup at SS was -20.7 ps on run-42 against -99.5 ps on run-40.
 - Hand-off views (`make views`, run inside `make signoff`): GDS, LEF abstract, func timing models at SS and FF, the netlist, sign-off's SPEF and the hub's SDC of each mode with the port budgets as numbers; `make abstract-check` reads them as the hub would (19 items; seen to fail on a moved pin and an edited arc), and sign-off's rebuilt check holds views/ to the built ones. Integration notes for the hub (doc/integration.rst), and `make latency` (134 core cycles, 126.118 ns).
-- CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. A rehearsal on a clean clone of 4319290 with an empty HOME passed in 1,543 s.
+- CI: `make check` runs sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. Rehearsals on clean clones with an empty HOME passed at 4319290 in 1,543 s and at b273794 in 1,624 s.
 
 Open (signoff/pending lists the three sign-off misses of run-43 and the own clock-target and scan-shift misses):
 
