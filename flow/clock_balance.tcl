@@ -60,14 +60,44 @@ proc leaf_spans { } {
   return $spans
 }
 
-proc span_summary { spans } {
+# The macros' clock pins, by their tap
+# Each macro pin has a buffer of its own at the pin (clock_core_macro_*), which hangs on a leaf
+# beside register taps. Left out of the balance, run-51's bank 0 pin came 49 ps before the
+# leaves that launch the port's select into its write data, and setup at SS before the ECO read
+# -175.3 ps there. Each macro tap is balanced on its own, in front of its buffer, to the same
+# target as the register leaves.
+proc macro_spans { } {
+  set spans [dict create]
+  foreach tap [get_cells -quiet clock_core_macro_*] {
+    if { ![regexp {^clock_core_macro_[0-9]+$} [get_full_name $tap]] } {
+      continue
+    }
+    set output [get_pins -of_objects $tap -filter "direction == output"]
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        utl::error FLW 952 "Macro clock pin [get_full_name $pin] has no clock arrival."
+      }
+      set name [get_full_name $tap]
+      if { [dict exists $spans $name] } {
+        lassign [dict get $spans $name] low high
+        dict set spans $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+      } else {
+        dict set spans $name [list $arrival $arrival]
+      }
+    }
+  }
+  return $spans
+}
+
+proc span_summary { spans { what "leaves, registers" } } {
   set low 1e6
   set high -1e6
   dict for {leaf span} $spans {
     set low [expr {min($low, [lindex $span 0])}]
     set high [expr {max($high, [lindex $span 1])}]
   }
-  return [format "%d leaves, registers from %.1f to %.1f ps" [dict size $spans] $low $high]
+  return [format "%d %s from %.1f to %.1f ps" [dict size $spans] $what $low $high]
 }
 
 # Put one more buffer in front of a leaf, beside it
@@ -95,16 +125,23 @@ proc delay_leaf { leaf master } {
 pin_access
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
-set spans [leaf_spans]
-puts "clock balance: before, [span_summary $spans]"
+set leaves [leaf_spans]
+set macros [macro_spans]
+if { [dict size $macros] == 0 } {
+  utl::error FLW 953 "No macro clock tap (clock_core_macro_*) found."
+}
+puts "clock balance: before, [span_summary $leaves]; [span_summary $macros "macro taps, pins"]"
 
 # Size every leaf's chain from the first route's figures, then top it up from the next
-# The target stays the latest leaf's middle on the first route. Taken again each round, it rose
-# with every round's reroute (by 15 ps in two rounds on run-48's tree) and skew did not improve.
+# The target stays the latest register leaf's middle on the first route. Taken again each round,
+# it rose with every round's reroute (by 15 ps in two rounds on run-48's tree) and skew did not
+# improve.
 set target -1e6
-dict for {leaf span} $spans {
+dict for {leaf span} $leaves {
   set target [expr {max($target, ([lindex $span 0] + [lindex $span 1]) / 2)}]
 }
+puts [format "clock balance: target %.1f ps" $target]
+set spans [dict merge $leaves $macros]
 set step 15.0
 set added [dict create]
 for { set round 0 } { $round < $balance_rounds } { incr round } {
@@ -126,8 +163,10 @@ for { set round 0 } { $round < $balance_rounds } { incr round } {
   global_route -end_incremental
   estimate_parasitics -global_routing
   set before $spans
-  set spans [leaf_spans]
-  puts "clock balance: round $round added $buffers buffers, [span_summary $spans]"
+  set leaves [leaf_spans]
+  set macros [macro_spans]
+  set spans [dict merge $leaves $macros]
+  puts "clock balance: round $round added $buffers buffers, [span_summary $leaves]; [span_summary $macros "macro taps, pins"]"
   if { $buffers == 0 } {
     break
   }

@@ -101,15 +101,18 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
 
-.PHONY: clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-whatif eco-apply eco-route eco-swap
+.PHONY: tree clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-whatif eco-apply eco-route eco-swap
 
 clock-tree: $(FLOW_WORK)/cts.odb
+tree: $(FLOW_WORK)/tree.odb
 global-route: $(FLOW_WORK)/grt.odb
 detail-route: $(FLOW_WORK)/route.odb
 final: $(FLOW_WORK)/final.odb
 
-$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/hold.tcl flow/unclocked.tcl \
-  flow/scan_order.tcl flow/scan_order.py flow/clock_balance.tcl flow/route_layers.tcl flow/signal_wires.tcl
+# The tree, its scan order and its hold repairs are saved before the balance, so that a change
+# to the balance alone starts from that database.
+$(FLOW_WORK)/tree.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/hold.tcl flow/unclocked.tcl \
+  flow/scan_order.tcl flow/scan_order.py
 	@echo "flow: clock tree"
 	@start=$$(date +%s); \
 	cp $(FLOW_WORK)/place_repair.odb $(FLOW_RESULTS)/3_place.odb && \
@@ -122,10 +125,17 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_ga
 	  RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
 	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
 	  RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
+	cp $(FLOW_RESULTS)/4_4_hold_shift_slow.odb $@ && \
+	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/clock_balance.tcl flow/route_layers.tcl flow/signal_wires.tcl
+	@echo "flow: clock balance"
+	@start=$$(date +%s); \
+	cp $(FLOW_WORK)/tree.odb $(FLOW_RESULTS)/4_4_hold_shift_slow.odb && \
 	$(FLOW_BALANCE) && \
 	cp $(FLOW_RESULTS)/4_5_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb && \
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
-	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
+	echo "flow: clock balance took $$(( $$(date +%s) - start )) s"
 
 # The repair after global routing keeps 30 % of slew and 20 % of capacitance in hand and removes no
 # buffer. On run-40's route, sign-off's extraction gave 27 to 38 % more slew than this estimate,
