@@ -27,6 +27,17 @@ if { $balance_master eq "NULL" } {
 set balance_rounds $::env(CLOCK_BALANCE_ROUNDS)
 set balance_tolerance $::env(CLOCK_BALANCE_TOLERANCE)
 
+# Widen a span by one arrival
+proc span_add { spans_name key arrival } {
+  upvar 1 $spans_name spans
+  if { [dict exists $spans $key] } {
+    lassign [dict get $spans $key] low high
+    dict set spans $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+  } else {
+    dict set spans $key [list $arrival $arrival]
+  }
+}
+
 # Group clk_core's register clock pins by the tree leaf above their tap
 # A leaf's figure is the middle of its registers' range. The divider flops hang higher up on
 # purpose and are left out.
@@ -50,12 +61,7 @@ proc leaf_spans { } {
     if { ![string match clock_core_tree_* $leaf] } {
       continue
     }
-    if { [dict exists $spans $leaf] } {
-      lassign [dict get $spans $leaf] low high
-      dict set spans $leaf [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
-    } else {
-      dict set spans $leaf [list $arrival $arrival]
-    }
+    span_add spans $leaf $arrival
   }
   return $spans
 }
@@ -78,13 +84,7 @@ proc macro_spans { } {
       if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
         utl::error FLW 952 "Macro clock pin [get_full_name $pin] has no clock arrival."
       }
-      set name [get_full_name $tap]
-      if { [dict exists $spans $name] } {
-        lassign [dict get $spans $name] low high
-        dict set spans $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
-      } else {
-        dict set spans $name [list $arrival $arrival]
-      }
+      span_add spans [get_full_name $tap] $arrival
     }
   }
   return $spans
