@@ -80,9 +80,10 @@ $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.t
 # Clock tree, routing and the final database
 # Each session loads one corner. With two loaded, a divided clock takes the slow corner's
 # latency up to its divider at the fast corner too, and hold repair then pads crossings that
-# have no miss. The tree and its setup and hold repair run at SS, and hold is then repaired
-# at FF in both modes and at SS in shift, each in a session of its own. The placement-repair
-# result stands in for the flow's own 3_place.odb.
+# have no miss. The tree and its setup and hold repair run at SS on placement wires, and after
+# the core tree's balance hold is repaired on global-route wires at FF in both modes and at SS in
+# shift, each in a session of its own. The placement-repair result stands in for the flow's own
+# 3_place.odb.
 FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 	FLOW_FUNC_SDC=$(abspath constraints/func.sdc) FLOW_SHIFT_SDC=$(abspath constraints/shift.sdc)
 # The FF and shift sessions repair to margins below the 15 ps of the SS repair. With the
@@ -92,14 +93,14 @@ FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 HOLD_MARGIN_FUNC = 5
 HOLD_MARGIN_SHIFT = 10
 FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
-# The core tree's leaves are balanced on a first global route at SS after the hold repair, in
-# a session of its own (flow/clock_balance.tcl).
-FLOW_BALANCE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl CORNER=WC \
-	BALANCE_INPUT=4_4_hold_shift_slow BALANCE_OUTPUT=4_5_clock_balance RUN_LOG_NAME_STEM=4_5_clock_balance
-# The chains are ordered again on the built tree, at FF, ahead of the hold repair.
+# The chains are ordered again on the built tree, at FF, ahead of the balance and the hold repair.
 FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORNER=BC \
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
+# The core tree's leaves and macro taps are then balanced on a global route at SS, in a session of
+# its own (flow/clock_balance.tcl), and hold is repaired on global-route wires after it.
+FLOW_BALANCE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl CORNER=WC \
+	BALANCE_INPUT=4_1_scan_order BALANCE_OUTPUT=4_2_clock_balance RUN_LOG_NAME_STEM=4_2_clock_balance
 
 .PHONY: tree clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-whatif eco-apply eco-route eco-swap
 
@@ -109,9 +110,9 @@ global-route: $(FLOW_WORK)/grt.odb
 detail-route: $(FLOW_WORK)/route.odb
 final: $(FLOW_WORK)/final.odb
 
-# The tree, its scan order and its hold repairs are saved before the balance, so that a change
-# to the balance alone starts from that database.
-$(FLOW_WORK)/tree.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/hold.tcl flow/unclocked.tcl \
+# The tree and its scan order are saved before the balance and the hold repairs, so that a change
+# to those starts from that database.
+$(FLOW_WORK)/tree.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/unclocked.tcl \
   flow/scan_order.tcl flow/scan_order.py
 	@echo "flow: clock tree"
 	@start=$$(date +%s); \
@@ -119,23 +120,23 @@ $(FLOW_WORK)/tree.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_g
 	cp constraints/func.sdc $(FLOW_RESULTS)/3_place.sdc && \
 	$(FLOW_LATE) do-4_1_cts && \
 	$(FLOW_SCAN_ORDER) && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_FUNC) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_scan_order HOLD_OUTPUT=4_2_hold_func_fast \
-	  RUN_LOG_NAME_STEM=4_2_hold_func_fast && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
-	  RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
-	  RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
-	cp $(FLOW_RESULTS)/4_4_hold_shift_slow.odb $@ && \
+	cp $(FLOW_RESULTS)/4_1_scan_order.odb $@ && \
 	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/clock_balance.tcl flow/route_layers.tcl flow/signal_wires.tcl
-	@echo "flow: clock balance"
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/clock_balance.tcl flow/hold.tcl flow/unclocked.tcl flow/route_layers.tcl flow/signal_wires.tcl
+	@echo "flow: clock balance and hold repair"
 	@start=$$(date +%s); \
-	cp $(FLOW_WORK)/tree.odb $(FLOW_RESULTS)/4_4_hold_shift_slow.odb && \
+	cp $(FLOW_WORK)/tree.odb $(FLOW_RESULTS)/4_1_scan_order.odb && \
 	$(FLOW_BALANCE) && \
-	cp $(FLOW_RESULTS)/4_5_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb && \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_FUNC) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_2_clock_balance HOLD_OUTPUT=4_3_hold_func_fast \
+	  RUN_LOG_NAME_STEM=4_3_hold_func_fast && \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_3_hold_func_fast HOLD_OUTPUT=4_4_hold_shift_fast \
+	  RUN_LOG_NAME_STEM=4_4_hold_shift_fast && \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_4_hold_shift_fast HOLD_OUTPUT=4_5_hold_shift_slow \
+	  RUN_LOG_NAME_STEM=4_5_hold_shift_slow && \
+	cp $(FLOW_RESULTS)/4_5_hold_shift_slow.odb $(FLOW_RESULTS)/4_cts.odb && \
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
-	echo "flow: clock balance took $$(( $$(date +%s) - start )) s"
+	echo "flow: clock balance and hold repair took $$(( $$(date +%s) - start )) s"
 
 # The repair after global routing keeps 30 % of slew and 20 % of capacitance in hand and removes no
 # buffer. On run-40's route, sign-off's extraction gave 27 to 38 % more slew than this estimate,
