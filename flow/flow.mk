@@ -92,7 +92,7 @@ FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 # (cts-42g) where 10 ps padded 494 (cts-42h). Shift is repaired to 10 ps and func at FF to 5.
 HOLD_MARGIN_FUNC = 5
 HOLD_MARGIN_SHIFT = 10
-FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl
+FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_REPAIR_DESIGN=0
 # The chains are ordered again on the built tree, at FF, ahead of the balance and the hold repair.
 FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORNER=BC \
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
@@ -132,7 +132,7 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/clock_balance.tcl flow/hold.tcl
 	  RUN_LOG_NAME_STEM=4_3_hold_func_fast && \
 	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_3_hold_func_fast HOLD_OUTPUT=4_4_hold_shift_fast \
 	  RUN_LOG_NAME_STEM=4_4_hold_shift_fast && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_4_hold_shift_fast HOLD_OUTPUT=4_5_hold_shift_slow \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_4_hold_shift_fast HOLD_OUTPUT=4_5_hold_shift_slow HOLD_REPAIR_DESIGN=1 \
 	  RUN_LOG_NAME_STEM=4_5_hold_shift_slow && \
 	cp $(FLOW_RESULTS)/4_5_hold_shift_slow.odb $(FLOW_RESULTS)/4_cts.odb && \
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \

@@ -45,6 +45,19 @@ puts "$tag: before repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# Repair slew and capacitance where the mode leaves the scan enables free
+# The func SDC holds scan_en by case analysis, so the global-route stage's repair leaves the
+# gate clones' scan-enable nets alone, and on run-51's extraction one reached 0.845 ns of slew at
+# SS against Liberty's 0.32 ns. The shift session at SS, whose SDC leaves scan_en free at the
+# clock gates, repairs them with the global-route stage's margins before its hold repair.
+if { $::env(HOLD_REPAIR_DESIGN) } {
+  log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # Repair hold alone, leaving setup as it is
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
