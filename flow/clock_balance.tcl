@@ -141,13 +141,16 @@ dict for {leaf span} $leaves {
   set target [expr {max($target, ([lindex $span 0] + [lindex $span 1]) / 2)}]
 }
 puts [format "clock balance: target %.1f ps" $target]
+# Macro taps join from the second round, once their leaves' chains are in: sized in the first
+# round with their leaves, the 19 macro pins of run-52's tree went from 371.8-448.6 ps to
+# 460.5-536.8 ps against a target of 446.5 ps, because each took its leaf's delay twice.
 set spans [dict merge $leaves $macros]
 set step 15.0
 set added [dict create]
 for { set round 0 } { $round < $balance_rounds } { incr round } {
   global_route -start_incremental
   set buffers 0
-  dict for {leaf span} $spans {
+  dict for {leaf span} [expr { $round == 0 ? $leaves : $spans }] {
     set short [expr {$target - ([lindex $span 0] + [lindex $span 1]) / 2}]
     if { $short < $balance_tolerance } {
       continue
@@ -167,7 +170,7 @@ for { set round 0 } { $round < $balance_rounds } { incr round } {
   set macros [macro_spans]
   set spans [dict merge $leaves $macros]
   puts "clock balance: round $round added $buffers buffers, [span_summary $leaves]; [span_summary $macros "macro taps, pins"]"
-  if { $buffers == 0 } {
+  if { $buffers == 0 && $round > 0 } {
     break
   }
 
