@@ -142,7 +142,7 @@ dict for {leaf span} $leaves {
 }
 puts [format "clock balance: target %.1f ps" $target]
 # Macro taps join from the second round, once their leaves' chains are in: sized in the first
-# round with their leaves, the 19 macro pins of run-52's tree went from 371.8-448.6 ps to
+# round with their leaves, the 19 macro pins of run-52's tree in its first balance went from 371.8-448.6 ps to
 # 460.5-536.8 ps against a target of 446.5 ps, because each took its leaf's delay twice.
 set spans [dict merge $leaves $macros]
 set step 15.0

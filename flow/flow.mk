@@ -80,10 +80,9 @@ $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.t
 # Clock tree, routing and the final database
 # Each session loads one corner. With two loaded, a divided clock takes the slow corner's
 # latency up to its divider at the fast corner too, and hold repair then pads crossings that
-# have no miss. The tree and its setup and hold repair run at SS on placement wires, and after
-# the core tree's balance hold is repaired on global-route wires at FF in both modes and at SS in
-# shift, each in a session of its own. The placement-repair result stands in for the flow's own
-# 3_place.odb.
+# have no miss. The tree and its setup and hold repair run at SS, and hold is then repaired
+# at FF in both modes and at SS in shift, each in a session of its own. The placement-repair
+# result stands in for the flow's own 3_place.odb.
 FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 	FLOW_FUNC_SDC=$(abspath constraints/func.sdc) FLOW_SHIFT_SDC=$(abspath constraints/shift.sdc)
 # The FF and shift sessions repair to margins below the 15 ps of the SS repair. With the
@@ -92,15 +91,18 @@ FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 # (cts-42g) where 10 ps padded 494 (cts-42h). Shift is repaired to 10 ps and func at FF to 5.
 HOLD_MARGIN_FUNC = 5
 HOLD_MARGIN_SHIFT = 10
-FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_REPAIR_DESIGN=0
-# The chains are ordered again on the built tree, at FF, ahead of the balance and the hold repair.
+FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_REPAIR_DESIGN=0 HOLD_OUTPUT_EXTRA=0
+# The shift sessions hold the outputs HOLD_OUTPUT_EXTRA_SHIFT ps further, for the balance's move of
+# the reference register (flow/hold.tcl).
+HOLD_OUTPUT_EXTRA_SHIFT = 30
+# The chains are ordered again on the built tree, at FF, ahead of the hold repair.
 FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORNER=BC \
 	SCAN_ORDER_INPUT=4_1_cts SCAN_ORDER_OUTPUT=4_1_scan_order FLOW_SCAN_ORDER=$(CURDIR)/flow/scan_order.py \
 	RUN_LOG_NAME_STEM=4_1_scan_order
-# The core tree's leaves and macro taps are then balanced on a global route at SS, in a session of
-# its own (flow/clock_balance.tcl), and hold is repaired on global-route wires after it.
+# The core tree's leaves and macro taps are then balanced on a global route at SS after the hold
+# repairs, in a session of their own (flow/clock_balance.tcl).
 FLOW_BALANCE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl CORNER=WC \
-	BALANCE_INPUT=4_1_scan_order BALANCE_OUTPUT=4_2_clock_balance RUN_LOG_NAME_STEM=4_2_clock_balance
+	BALANCE_INPUT=4_4_hold_shift_slow BALANCE_OUTPUT=4_5_clock_balance RUN_LOG_NAME_STEM=4_5_clock_balance
 
 .PHONY: tree clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-whatif eco-apply eco-route eco-swap
 
@@ -110,7 +112,7 @@ global-route: $(FLOW_WORK)/grt.odb
 detail-route: $(FLOW_WORK)/route.odb
 final: $(FLOW_WORK)/final.odb
 
-# The tree and its scan order are saved before the balance and the hold repairs, so that a change
+# The tree and its scan order are saved before the hold repairs and the balance, so that a change
 # to those starts from that database.
 $(FLOW_WORK)/tree.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_gates.tcl flow/clock_tree.tcl flow/clock_repair.tcl flow/unclocked.tcl \
   flow/scan_order.tcl flow/scan_order.py
@@ -123,20 +125,20 @@ $(FLOW_WORK)/tree.odb: $(FLOW_WORK)/place_repair.odb flow/clock.tcl flow/clock_g
 	cp $(FLOW_RESULTS)/4_1_scan_order.odb $@ && \
 	echo "flow: clock tree took $$(( $$(date +%s) - start )) s"
 
-$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/clock_balance.tcl flow/hold.tcl flow/unclocked.tcl flow/route_layers.tcl flow/signal_wires.tcl
-	@echo "flow: clock balance and hold repair"
+$(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/hold.tcl flow/unclocked.tcl flow/clock_balance.tcl flow/route_layers.tcl flow/signal_wires.tcl
+	@echo "flow: hold repair and clock balance"
 	@start=$$(date +%s); \
 	cp $(FLOW_WORK)/tree.odb $(FLOW_RESULTS)/4_1_scan_order.odb && \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_FUNC) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_1_scan_order HOLD_OUTPUT=4_2_hold_func_fast \
+	  RUN_LOG_NAME_STEM=4_2_hold_func_fast && \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
+	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
+	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
+	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) HOLD_REPAIR_DESIGN=1 RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
 	$(FLOW_BALANCE) && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_FUNC) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_2_clock_balance HOLD_OUTPUT=4_3_hold_func_fast \
-	  RUN_LOG_NAME_STEM=4_3_hold_func_fast && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_3_hold_func_fast HOLD_OUTPUT=4_4_hold_shift_fast \
-	  RUN_LOG_NAME_STEM=4_4_hold_shift_fast && \
-	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_4_hold_shift_fast HOLD_OUTPUT=4_5_hold_shift_slow HOLD_REPAIR_DESIGN=1 \
-	  RUN_LOG_NAME_STEM=4_5_hold_shift_slow && \
-	cp $(FLOW_RESULTS)/4_5_hold_shift_slow.odb $(FLOW_RESULTS)/4_cts.odb && \
+	cp $(FLOW_RESULTS)/4_5_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb && \
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
-	echo "flow: clock balance and hold repair took $$(( $$(date +%s) - start )) s"
+	echo "flow: hold repair and clock balance took $$(( $$(date +%s) - start )) s"
 
 # The repair after global routing keeps 30 % of slew and 20 % of capacitance in hand and removes no
 # buffer. On run-40's route, sign-off's extraction gave 27 to 38 % more slew than this estimate,
