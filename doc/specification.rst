@@ -286,7 +286,7 @@ The core tree has two kinds of taps, and every register is reached through exact
 * Clock gates. Each gate is cloned for every 12 or so of its registers, and every gate stands at the centre of its own registers and drives them directly. A write-queue entry spreads its 77 registers over about 100 by 60 um, so its gate becomes six or seven. The 417 gates of the RTL become 1,542, all ICGx5 in SLVT.
 * Group buffers. The ungated registers are cut into groups of at most 20 by repeated halving across the wider side, and a BUFx8 at each group's centre drives its group. Each macro clock pin has a BUFx8 of its own at the pin.
 
-The about 2,080 taps are split into four equal parts three times, by halving across the wider side twice per level, and a buffer stands at the centre of the taps below it: BUFx16f at the first level, BUFx12f at the second and BUFx24 at the 64 leaves, each leaf driving at most 36 taps. A gate's registers are split by k-means with each group held under 1.2 times the mean, so that no gate drives more than 16 registers. Every core register is thus six cells below the root mux: the root, its branch buffer, three levels and its gate or group buffer. Every path has the same cells, but the wires are not alike: the west half, which holds the write queue, has slower wires at every level, and its leaves drove their taps 40 to 100 ps after the east half's on run-47's extraction. So the tree stage ends by timing the registers on a global route of its own, whose wires read the extraction's map within about 10 ps, and puts a chain of BUFx4f (about 14 ps each) in front of every leaf whose registers' middle comes more than 8 ps before the latest leaf's.
+The about 2,080 taps are split into four equal parts three times, by halving across the wider side twice per level, and a buffer stands at the centre of the taps below it: BUFx16f at the first level, BUFx12f at the second and BUFx24 at the 64 leaves, each leaf driving at most 36 taps. A gate's registers are split by k-means with each group held under 1.2 times the mean, so that no gate drives more than 16 registers. Every core register is thus six cells below the root mux: the root, its branch buffer, three levels and its gate or group buffer. Every path has the same cells, but the wires are not alike: the west half, which holds the write queue, has slower wires at every level, and its leaves drove their taps 40 to 100 ps after the east half's on run-47's extraction. So the tree stage ends by timing the registers on a global route of its own, whose wires read the extraction's map within about 10 ps, and puts a chain of BUFx4f (about 14 ps each) in front of every leaf whose registers' middle comes more than 8 ps before the latest leaf's. In its second round, once those chains are in, a macro tap whose pin still comes more than 8 ps before that target takes a chain of its own in front of its BUFx8.
 
 Each divider's repeater drives its divider flop and its divided root mux's shift input, and nothing else. The divider flop's QN and the inverter after it drive only the clock path, and a BUFx4f beside each takes over their next-state loads. Each divided root mux drives a BUFx24, and that drives the BUFx12f group buffers of its domain through a BUFx16f branch buffer each (8 groups of at most 12 for ``clk_half``, 18 of at most 30 for ``clk_quarter``). The packer macro's read clock pin is a ``clk_quarter`` tap with its own BUFx8. A divided register has the divider flop, its inverter and the divided root mux in its path besides six or seven buffers, and that path is sized so that the two domains arrive within the crossing limit.
 
