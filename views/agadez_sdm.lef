@@ -15,7 +15,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.928 155.436 116.952 155.52 ;
+        RECT  132.96 155.436 132.984 155.52 ;
     END
   END ahb_haddr[0]
   PIN ahb_haddr[10]
@@ -23,7 +23,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.056 155.436 133.08 155.52 ;
+        RECT  130.656 155.436 130.68 155.52 ;
     END
   END ahb_haddr[10]
   PIN ahb_haddr[11]
@@ -31,7 +31,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.232 155.436 131.256 155.52 ;
+        RECT  141.312 155.436 141.336 155.52 ;
     END
   END ahb_haddr[11]
   PIN ahb_haddr[12]
@@ -39,7 +39,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.272 155.436 130.296 155.52 ;
+        RECT  130.464 155.436 130.488 155.52 ;
     END
   END ahb_haddr[12]
   PIN ahb_haddr[13]
@@ -47,7 +47,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.648 155.436 135.672 155.52 ;
+        RECT  130.176 155.436 130.2 155.52 ;
     END
   END ahb_haddr[13]
   PIN ahb_haddr[14]
@@ -55,7 +55,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.552 155.436 135.576 155.52 ;
+        RECT  139.776 155.436 139.8 155.52 ;
     END
   END ahb_haddr[14]
   PIN ahb_haddr[15]
@@ -63,7 +63,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.536 155.436 133.56 155.52 ;
+        RECT  138.624 155.436 138.648 155.52 ;
     END
   END ahb_haddr[15]
   PIN ahb_haddr[1]
@@ -71,7 +71,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.024 155.436 117.048 155.52 ;
+        RECT  132.864 155.436 132.888 155.52 ;
     END
   END ahb_haddr[1]
   PIN ahb_haddr[2]
@@ -79,7 +79,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.96 155.436 132.984 155.52 ;
+        RECT  144.288 155.436 144.312 155.52 ;
     END
   END ahb_haddr[2]
   PIN ahb_haddr[3]
@@ -87,7 +87,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.176 155.436 130.2 155.52 ;
+        RECT  144.384 155.436 144.408 155.52 ;
     END
   END ahb_haddr[3]
   PIN ahb_haddr[4]
@@ -95,7 +95,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.616 155.436 131.64 155.52 ;
+        RECT  139.68 155.436 139.704 155.52 ;
     END
   END ahb_haddr[4]
   PIN ahb_haddr[5]
@@ -103,7 +103,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.496 155.436 134.52 155.52 ;
+        RECT  136.416 155.436 136.44 155.52 ;
     END
   END ahb_haddr[5]
   PIN ahb_haddr[6]
@@ -111,7 +111,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.984 155.436 130.008 155.52 ;
+        RECT  143.04 155.436 143.064 155.52 ;
     END
   END ahb_haddr[6]
   PIN ahb_haddr[7]
@@ -119,7 +119,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.672 155.436 132.696 155.52 ;
+        RECT  143.136 155.436 143.16 155.52 ;
     END
   END ahb_haddr[7]
   PIN ahb_haddr[8]
@@ -127,7 +127,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.576 155.436 132.6 155.52 ;
+        RECT  141.696 155.436 141.72 155.52 ;
     END
   END ahb_haddr[8]
   PIN ahb_haddr[9]
@@ -135,7 +135,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.424 155.436 131.448 155.52 ;
+        RECT  141.216 155.436 141.24 155.52 ;
     END
   END ahb_haddr[9]
   PIN ahb_hrdata[0]
@@ -143,7 +143,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.424 155.436 143.448 155.52 ;
+        RECT  139.584 155.436 139.608 155.52 ;
     END
   END ahb_hrdata[0]
   PIN ahb_hrdata[10]
@@ -151,7 +151,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.224 155.436 172.248 155.52 ;
+        RECT  132.288 155.436 132.312 155.52 ;
     END
   END ahb_hrdata[10]
   PIN ahb_hrdata[11]
@@ -159,7 +159,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.632 155.436 169.656 155.52 ;
+        RECT  131.232 155.436 131.256 155.52 ;
     END
   END ahb_hrdata[11]
   PIN ahb_hrdata[12]
@@ -167,7 +167,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.608 155.436 172.632 155.52 ;
+        RECT  117.408 155.436 117.432 155.52 ;
     END
   END ahb_hrdata[12]
   PIN ahb_hrdata[13]
@@ -175,7 +175,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.512 155.436 172.536 155.52 ;
+        RECT  114.624 155.436 114.648 155.52 ;
     END
   END ahb_hrdata[13]
   PIN ahb_hrdata[14]
@@ -183,7 +183,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.552 155.436 171.576 155.52 ;
+        RECT  115.872 155.436 115.896 155.52 ;
     END
   END ahb_hrdata[14]
   PIN ahb_hrdata[15]
@@ -191,7 +191,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.264 155.436 171.288 155.52 ;
+        RECT  112.416 155.436 112.44 155.52 ;
     END
   END ahb_hrdata[15]
   PIN ahb_hrdata[16]
@@ -199,7 +199,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  169.344 155.436 169.368 155.52 ;
+        RECT  110.976 155.436 111 155.52 ;
     END
   END ahb_hrdata[16]
   PIN ahb_hrdata[17]
@@ -207,7 +207,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.36 155.436 171.384 155.52 ;
+        RECT  114.432 155.436 114.456 155.52 ;
     END
   END ahb_hrdata[17]
   PIN ahb_hrdata[18]
@@ -215,7 +215,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.712 155.436 167.736 155.52 ;
+        RECT  111.168 155.436 111.192 155.52 ;
     END
   END ahb_hrdata[18]
   PIN ahb_hrdata[19]
@@ -223,7 +223,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.616 155.436 167.64 155.52 ;
+        RECT  116.736 155.436 116.76 155.52 ;
     END
   END ahb_hrdata[19]
   PIN ahb_hrdata[1]
@@ -231,7 +231,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.488 155.436 151.512 155.52 ;
+        RECT  131.136 155.436 131.16 155.52 ;
     END
   END ahb_hrdata[1]
   PIN ahb_hrdata[20]
@@ -239,7 +239,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.6 155.436 141.624 155.52 ;
+        RECT  136.32 155.436 136.344 155.52 ;
     END
   END ahb_hrdata[20]
   PIN ahb_hrdata[21]
@@ -247,7 +247,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.984 155.436 142.008 155.52 ;
+        RECT  139.872 155.436 139.896 155.52 ;
     END
   END ahb_hrdata[21]
   PIN ahb_hrdata[22]
@@ -255,7 +255,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.792 155.436 165.816 155.52 ;
+        RECT  113.664 155.436 113.688 155.52 ;
     END
   END ahb_hrdata[22]
   PIN ahb_hrdata[23]
@@ -263,7 +263,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.408 155.436 165.432 155.52 ;
+        RECT  112.224 155.436 112.248 155.52 ;
     END
   END ahb_hrdata[23]
   PIN ahb_hrdata[24]
@@ -271,7 +271,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.344 155.436 145.368 155.52 ;
+        RECT  140.16 155.436 140.184 155.52 ;
     END
   END ahb_hrdata[24]
   PIN ahb_hrdata[25]
@@ -279,7 +279,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.504 155.436 165.528 155.52 ;
+        RECT  110.88 155.436 110.904 155.52 ;
     END
   END ahb_hrdata[25]
   PIN ahb_hrdata[26]
@@ -287,7 +287,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.144 155.436 150.168 155.52 ;
+        RECT  137.088 155.436 137.112 155.52 ;
     END
   END ahb_hrdata[26]
   PIN ahb_hrdata[27]
@@ -295,7 +295,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.84 155.436 147.864 155.52 ;
+        RECT  135.168 155.436 135.192 155.52 ;
     END
   END ahb_hrdata[27]
   PIN ahb_hrdata[28]
@@ -303,7 +303,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.992 155.436 149.016 155.52 ;
+        RECT  134.496 155.436 134.52 155.52 ;
     END
   END ahb_hrdata[28]
   PIN ahb_hrdata[29]
@@ -311,7 +311,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  165.6 155.436 165.624 155.52 ;
+        RECT  115.008 155.436 115.032 155.52 ;
     END
   END ahb_hrdata[29]
   PIN ahb_hrdata[2]
@@ -319,7 +319,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.536 155.436 157.56 155.52 ;
+        RECT  133.248 155.436 133.272 155.52 ;
     END
   END ahb_hrdata[2]
   PIN ahb_hrdata[30]
@@ -327,7 +327,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.592 155.436 146.616 155.52 ;
+        RECT  137.664 155.436 137.688 155.52 ;
     END
   END ahb_hrdata[30]
   PIN ahb_hrdata[31]
@@ -335,7 +335,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.6 155.436 153.624 155.52 ;
+        RECT  134.784 155.436 134.808 155.52 ;
     END
   END ahb_hrdata[31]
   PIN ahb_hrdata[3]
@@ -343,7 +343,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  160.704 155.436 160.728 155.52 ;
+        RECT  131.04 155.436 131.064 155.52 ;
     END
   END ahb_hrdata[3]
   PIN ahb_hrdata[4]
@@ -351,7 +351,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  161.088 155.436 161.112 155.52 ;
+        RECT  130.752 155.436 130.776 155.52 ;
     END
   END ahb_hrdata[4]
   PIN ahb_hrdata[5]
@@ -359,7 +359,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.976 155.436 159 155.52 ;
+        RECT  130.944 155.436 130.968 155.52 ;
     END
   END ahb_hrdata[5]
   PIN ahb_hrdata[6]
@@ -367,7 +367,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.288 155.436 156.312 155.52 ;
+        RECT  133.152 155.436 133.176 155.52 ;
     END
   END ahb_hrdata[6]
   PIN ahb_hrdata[7]
@@ -375,7 +375,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.136 155.436 155.16 155.52 ;
+        RECT  132.672 155.436 132.696 155.52 ;
     END
   END ahb_hrdata[7]
   PIN ahb_hrdata[8]
@@ -383,7 +383,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  172.416 155.436 172.44 155.52 ;
+        RECT  117.216 155.436 117.24 155.52 ;
     END
   END ahb_hrdata[8]
   PIN ahb_hrdata[9]
@@ -391,7 +391,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  167.808 155.436 167.832 155.52 ;
+        RECT  114.816 155.436 114.84 155.52 ;
     END
   END ahb_hrdata[9]
   PIN ahb_hready
@@ -399,7 +399,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.44 155.436 133.464 155.52 ;
+        RECT  137.472 155.436 137.496 155.52 ;
     END
   END ahb_hready
   PIN ahb_hreadyout
@@ -407,7 +407,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.152 155.436 133.176 155.52 ;
+        RECT  139.104 155.436 139.128 155.52 ;
     END
   END ahb_hreadyout
   PIN ahb_hresp
@@ -415,7 +415,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.472 155.436 137.496 155.52 ;
+        RECT  134.4 155.436 134.424 155.52 ;
     END
   END ahb_hresp
   PIN ahb_hsel
@@ -423,7 +423,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.632 155.436 133.656 155.52 ;
+        RECT  137.76 155.436 137.784 155.52 ;
     END
   END ahb_hsel
   PIN ahb_hsize[0]
@@ -431,7 +431,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.68 155.436 115.704 155.52 ;
+        RECT  131.904 155.436 131.928 155.52 ;
     END
   END ahb_hsize[0]
   PIN ahb_hsize[1]
@@ -439,7 +439,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.488 155.436 115.512 155.52 ;
+        RECT  130.56 155.436 130.584 155.52 ;
     END
   END ahb_hsize[1]
   PIN ahb_hsize[2]
@@ -447,7 +447,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.872 155.436 115.896 155.52 ;
+        RECT  132.576 155.436 132.6 155.52 ;
     END
   END ahb_hsize[2]
   PIN ahb_htrans[0]
@@ -463,7 +463,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.824 155.436 133.848 155.52 ;
+        RECT  137.856 155.436 137.88 155.52 ;
     END
   END ahb_htrans[1]
   PIN ahb_hwdata[0]
@@ -471,7 +471,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.568 155.436 137.592 155.52 ;
+        RECT  148.896 155.436 148.92 155.52 ;
     END
   END ahb_hwdata[0]
   PIN ahb_hwdata[10]
@@ -479,7 +479,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.744 155.436 147.768 155.52 ;
+        RECT  151.584 155.436 151.608 155.52 ;
     END
   END ahb_hwdata[10]
   PIN ahb_hwdata[11]
@@ -487,7 +487,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.232 155.436 143.256 155.52 ;
+        RECT  146.304 155.436 146.328 155.52 ;
     END
   END ahb_hwdata[11]
   PIN ahb_hwdata[12]
@@ -495,7 +495,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.136 155.436 143.16 155.52 ;
+        RECT  147.84 155.436 147.864 155.52 ;
     END
   END ahb_hwdata[12]
   PIN ahb_hwdata[13]
@@ -503,7 +503,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.848 155.436 142.872 155.52 ;
+        RECT  148.608 155.436 148.632 155.52 ;
     END
   END ahb_hwdata[13]
   PIN ahb_hwdata[14]
@@ -511,7 +511,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.832 155.436 140.856 155.52 ;
+        RECT  143.808 155.436 143.832 155.52 ;
     END
   END ahb_hwdata[14]
   PIN ahb_hwdata[15]
@@ -527,7 +527,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.928 155.436 140.952 155.52 ;
+        RECT  135.744 155.436 135.768 155.52 ;
     END
   END ahb_hwdata[16]
   PIN ahb_hwdata[17]
@@ -535,7 +535,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.12 155.436 141.144 155.52 ;
+        RECT  138.72 155.436 138.744 155.52 ;
     END
   END ahb_hwdata[17]
   PIN ahb_hwdata[18]
@@ -543,7 +543,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.64 155.436 140.664 155.52 ;
+        RECT  137.568 155.436 137.592 155.52 ;
     END
   END ahb_hwdata[18]
   PIN ahb_hwdata[19]
@@ -551,7 +551,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.024 155.436 141.048 155.52 ;
+        RECT  135.84 155.436 135.864 155.52 ;
     END
   END ahb_hwdata[19]
   PIN ahb_hwdata[1]
@@ -559,7 +559,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.856 155.436 137.88 155.52 ;
+        RECT  144.768 155.436 144.792 155.52 ;
     END
   END ahb_hwdata[1]
   PIN ahb_hwdata[20]
@@ -567,7 +567,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.888 155.436 141.912 155.52 ;
+        RECT  136.512 155.436 136.536 155.52 ;
     END
   END ahb_hwdata[20]
   PIN ahb_hwdata[21]
@@ -575,7 +575,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.544 155.436 140.568 155.52 ;
+        RECT  139.968 155.436 139.992 155.52 ;
     END
   END ahb_hwdata[21]
   PIN ahb_hwdata[22]
@@ -583,7 +583,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.104 155.436 139.128 155.52 ;
+        RECT  140.832 155.436 140.856 155.52 ;
     END
   END ahb_hwdata[22]
   PIN ahb_hwdata[23]
@@ -591,7 +591,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.392 155.436 139.416 155.52 ;
+        RECT  140.544 155.436 140.568 155.52 ;
     END
   END ahb_hwdata[23]
   PIN ahb_hwdata[24]
@@ -599,7 +599,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.488 155.436 139.512 155.52 ;
+        RECT  142.272 155.436 142.296 155.52 ;
     END
   END ahb_hwdata[24]
   PIN ahb_hwdata[25]
@@ -607,7 +607,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.376 155.436 137.4 155.52 ;
+        RECT  144.96 155.436 144.984 155.52 ;
     END
   END ahb_hwdata[25]
   PIN ahb_hwdata[26]
@@ -615,7 +615,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.816 155.436 138.84 155.52 ;
+        RECT  149.088 155.436 149.112 155.52 ;
     END
   END ahb_hwdata[26]
   PIN ahb_hwdata[27]
@@ -623,7 +623,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.008 155.436 139.032 155.52 ;
+        RECT  145.152 155.436 145.176 155.52 ;
     END
   END ahb_hwdata[27]
   PIN ahb_hwdata[28]
@@ -631,7 +631,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.76 155.436 137.784 155.52 ;
+        RECT  149.184 155.436 149.208 155.52 ;
     END
   END ahb_hwdata[28]
   PIN ahb_hwdata[29]
@@ -639,7 +639,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.2 155.436 139.224 155.52 ;
+        RECT  148.224 155.436 148.248 155.52 ;
     END
   END ahb_hwdata[29]
   PIN ahb_hwdata[2]
@@ -647,7 +647,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.752 155.436 142.776 155.52 ;
+        RECT  145.44 155.436 145.464 155.52 ;
     END
   END ahb_hwdata[2]
   PIN ahb_hwdata[30]
@@ -655,7 +655,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.664 155.436 137.688 155.52 ;
+        RECT  146.496 155.436 146.52 155.52 ;
     END
   END ahb_hwdata[30]
   PIN ahb_hwdata[31]
@@ -663,7 +663,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.952 155.436 137.976 155.52 ;
+        RECT  144.864 155.436 144.888 155.52 ;
     END
   END ahb_hwdata[31]
   PIN ahb_hwdata[3]
@@ -671,7 +671,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.656 155.436 142.68 155.52 ;
+        RECT  148.8 155.436 148.824 155.52 ;
     END
   END ahb_hwdata[3]
   PIN ahb_hwdata[4]
@@ -679,7 +679,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.672 155.436 144.696 155.52 ;
+        RECT  146.208 155.436 146.232 155.52 ;
     END
   END ahb_hwdata[4]
   PIN ahb_hwdata[5]
@@ -687,7 +687,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.728 155.436 145.752 155.52 ;
+        RECT  148.416 155.436 148.44 155.52 ;
     END
   END ahb_hwdata[5]
   PIN ahb_hwdata[6]
@@ -695,7 +695,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.36 155.436 147.384 155.52 ;
+        RECT  149.664 155.436 149.688 155.52 ;
     END
   END ahb_hwdata[6]
   PIN ahb_hwdata[7]
@@ -703,7 +703,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.496 155.436 146.52 155.52 ;
+        RECT  151.392 155.436 151.416 155.52 ;
     END
   END ahb_hwdata[7]
   PIN ahb_hwdata[8]
@@ -711,7 +711,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.248 155.436 145.272 155.52 ;
+        RECT  151.776 155.436 151.8 155.52 ;
     END
   END ahb_hwdata[8]
   PIN ahb_hwdata[9]
@@ -719,7 +719,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.648 155.436 147.672 155.52 ;
+        RECT  151.488 155.436 151.512 155.52 ;
     END
   END ahb_hwdata[9]
   PIN ahb_hwrite
@@ -727,7 +727,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.48 155.436 132.504 155.52 ;
+        RECT  141.408 155.436 141.432 155.52 ;
     END
   END ahb_hwrite
   PIN clk_core
@@ -735,7 +735,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.192 0.084 108.216 ;
+        RECT  0 109.056 0.084 109.08 ;
     END
   END clk_core
   PIN egr_tdata[0]
@@ -743,7 +743,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.44 246.24 61.464 ;
+        RECT  246.156 62.112 246.24 62.136 ;
     END
   END egr_tdata[0]
   PIN egr_tdata[10]
@@ -751,7 +751,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.112 246.24 62.136 ;
+        RECT  246.156 61.536 246.24 61.56 ;
     END
   END egr_tdata[10]
   PIN egr_tdata[11]
@@ -759,7 +759,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.208 246.24 62.232 ;
+        RECT  246.156 61.728 246.24 61.752 ;
     END
   END egr_tdata[11]
   PIN egr_tdata[12]
@@ -767,7 +767,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.304 246.24 62.328 ;
+        RECT  246.156 61.824 246.24 61.848 ;
     END
   END egr_tdata[12]
   PIN egr_tdata[13]
@@ -775,7 +775,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 63.552 246.24 63.576 ;
+        RECT  246.156 62.208 246.24 62.232 ;
     END
   END egr_tdata[13]
   PIN egr_tdata[14]
@@ -783,7 +783,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.784 246.24 62.808 ;
+        RECT  246.156 61.92 246.24 61.944 ;
     END
   END egr_tdata[14]
   PIN egr_tdata[15]
@@ -791,7 +791,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.976 246.24 63 ;
+        RECT  246.156 61.44 246.24 61.464 ;
     END
   END egr_tdata[15]
   PIN egr_tdata[16]
@@ -799,7 +799,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.592 246.24 62.616 ;
+        RECT  246.156 61.248 246.24 61.272 ;
     END
   END egr_tdata[16]
   PIN egr_tdata[17]
@@ -807,7 +807,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.688 246.24 62.712 ;
+        RECT  246.156 60.96 246.24 60.984 ;
     END
   END egr_tdata[17]
   PIN egr_tdata[18]
@@ -815,7 +815,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 63.84 246.24 63.864 ;
+        RECT  246.156 62.304 246.24 62.328 ;
     END
   END egr_tdata[18]
   PIN egr_tdata[19]
@@ -823,7 +823,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 63.168 246.24 63.192 ;
+        RECT  246.156 62.4 246.24 62.424 ;
     END
   END egr_tdata[19]
   PIN egr_tdata[1]
@@ -831,7 +831,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.824 246.24 61.848 ;
+        RECT  246.156 62.88 246.24 62.904 ;
     END
   END egr_tdata[1]
   PIN egr_tdata[20]
@@ -839,7 +839,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 62.88 246.24 62.904 ;
+        RECT  246.156 63.264 246.24 63.288 ;
     END
   END egr_tdata[20]
   PIN egr_tdata[21]
@@ -847,7 +847,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.032 246.24 64.056 ;
+        RECT  246.156 63.168 246.24 63.192 ;
     END
   END egr_tdata[21]
   PIN egr_tdata[22]
@@ -855,7 +855,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 63.744 246.24 63.768 ;
+        RECT  246.156 62.784 246.24 62.808 ;
     END
   END egr_tdata[22]
   PIN egr_tdata[23]
@@ -863,7 +863,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 63.936 246.24 63.96 ;
+        RECT  246.156 63.552 246.24 63.576 ;
     END
   END egr_tdata[23]
   PIN egr_tdata[24]
@@ -871,7 +871,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.8 246.24 64.824 ;
+        RECT  246.156 63.84 246.24 63.864 ;
     END
   END egr_tdata[24]
   PIN egr_tdata[25]
@@ -879,7 +879,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.608 246.24 64.632 ;
+        RECT  246.156 64.032 246.24 64.056 ;
     END
   END egr_tdata[25]
   PIN egr_tdata[26]
@@ -887,7 +887,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.896 246.24 64.92 ;
+        RECT  246.156 64.128 246.24 64.152 ;
     END
   END egr_tdata[26]
   PIN egr_tdata[27]
@@ -895,7 +895,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.704 246.24 64.728 ;
+        RECT  246.156 64.224 246.24 64.248 ;
     END
   END egr_tdata[27]
   PIN egr_tdata[28]
@@ -903,7 +903,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.512 246.24 64.536 ;
+        RECT  246.156 64.32 246.24 64.344 ;
     END
   END egr_tdata[28]
   PIN egr_tdata[29]
@@ -911,7 +911,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.952 246.24 65.976 ;
+        RECT  246.156 64.608 246.24 64.632 ;
     END
   END egr_tdata[29]
   PIN egr_tdata[2]
@@ -919,7 +919,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.92 246.24 61.944 ;
+        RECT  246.156 62.976 246.24 63 ;
     END
   END egr_tdata[2]
   PIN egr_tdata[30]
@@ -927,7 +927,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.664 246.24 65.688 ;
+        RECT  246.156 64.896 246.24 64.92 ;
     END
   END egr_tdata[30]
   PIN egr_tdata[31]
@@ -935,7 +935,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.76 246.24 65.784 ;
+        RECT  246.156 64.992 246.24 65.016 ;
     END
   END egr_tdata[31]
   PIN egr_tdata[32]
@@ -943,7 +943,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.856 246.24 65.88 ;
+        RECT  246.156 65.184 246.24 65.208 ;
     END
   END egr_tdata[32]
   PIN egr_tdata[33]
@@ -951,7 +951,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.568 246.24 65.592 ;
+        RECT  246.156 65.088 246.24 65.112 ;
     END
   END egr_tdata[33]
   PIN egr_tdata[34]
@@ -959,7 +959,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.28 246.24 65.304 ;
+        RECT  246.156 65.76 246.24 65.784 ;
     END
   END egr_tdata[34]
   PIN egr_tdata[35]
@@ -967,7 +967,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.088 246.24 65.112 ;
+        RECT  246.156 65.952 246.24 65.976 ;
     END
   END egr_tdata[35]
   PIN egr_tdata[36]
@@ -975,7 +975,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 64.992 246.24 65.016 ;
+        RECT  246.156 66.048 246.24 66.072 ;
     END
   END egr_tdata[36]
   PIN egr_tdata[37]
@@ -983,7 +983,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 65.472 246.24 65.496 ;
+        RECT  246.156 65.856 246.24 65.88 ;
     END
   END egr_tdata[37]
   PIN egr_tdata[38]
@@ -991,7 +991,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.336 246.24 66.36 ;
+        RECT  246.156 66.144 246.24 66.168 ;
     END
   END egr_tdata[38]
   PIN egr_tdata[39]
@@ -999,7 +999,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.24 246.24 66.264 ;
+        RECT  246.156 66.432 246.24 66.456 ;
     END
   END egr_tdata[39]
   PIN egr_tdata[3]
@@ -1007,7 +1007,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.344 246.24 61.368 ;
+        RECT  246.156 62.016 246.24 62.04 ;
     END
   END egr_tdata[3]
   PIN egr_tdata[40]
@@ -1015,7 +1015,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.624 246.24 66.648 ;
+        RECT  246.156 67.104 246.24 67.128 ;
     END
   END egr_tdata[40]
   PIN egr_tdata[41]
@@ -1023,7 +1023,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.144 246.24 66.168 ;
+        RECT  246.156 67.008 246.24 67.032 ;
     END
   END egr_tdata[41]
   PIN egr_tdata[42]
@@ -1031,7 +1031,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.912 246.24 66.936 ;
+        RECT  246.156 66.72 246.24 66.744 ;
     END
   END egr_tdata[42]
   PIN egr_tdata[43]
@@ -1039,7 +1039,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.816 246.24 66.84 ;
+        RECT  246.156 67.2 246.24 67.224 ;
     END
   END egr_tdata[43]
   PIN egr_tdata[44]
@@ -1047,7 +1047,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.528 246.24 66.552 ;
+        RECT  246.156 67.584 246.24 67.608 ;
     END
   END egr_tdata[44]
   PIN egr_tdata[45]
@@ -1055,7 +1055,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 66.432 246.24 66.456 ;
+        RECT  246.156 68.256 246.24 68.28 ;
     END
   END egr_tdata[45]
   PIN egr_tdata[46]
@@ -1063,7 +1063,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.584 246.24 67.608 ;
+        RECT  246.156 67.776 246.24 67.8 ;
     END
   END egr_tdata[46]
   PIN egr_tdata[47]
@@ -1071,7 +1071,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.296 246.24 67.32 ;
+        RECT  246.156 67.68 246.24 67.704 ;
     END
   END egr_tdata[47]
   PIN egr_tdata[48]
@@ -1079,7 +1079,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.392 246.24 67.416 ;
+        RECT  246.156 67.872 246.24 67.896 ;
     END
   END egr_tdata[48]
   PIN egr_tdata[49]
@@ -1087,7 +1087,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.2 246.24 67.224 ;
+        RECT  246.156 68.928 246.24 68.952 ;
     END
   END egr_tdata[49]
   PIN egr_tdata[4]
@@ -1095,7 +1095,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.248 246.24 61.272 ;
+        RECT  246.156 60.768 246.24 60.792 ;
     END
   END egr_tdata[4]
   PIN egr_tdata[50]
@@ -1103,7 +1103,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.488 246.24 67.512 ;
+        RECT  246.156 69.216 246.24 69.24 ;
     END
   END egr_tdata[50]
   PIN egr_tdata[51]
@@ -1111,7 +1111,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 68.064 246.24 68.088 ;
+        RECT  246.156 68.832 246.24 68.856 ;
     END
   END egr_tdata[51]
   PIN egr_tdata[52]
@@ -1119,7 +1119,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.776 246.24 67.8 ;
+        RECT  246.156 69.12 246.24 69.144 ;
     END
   END egr_tdata[52]
   PIN egr_tdata[53]
@@ -1127,7 +1127,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 67.968 246.24 67.992 ;
+        RECT  246.156 68.736 246.24 68.76 ;
     END
   END egr_tdata[53]
   PIN egr_tdata[54]
@@ -1135,7 +1135,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 68.256 246.24 68.28 ;
+        RECT  246.156 68.448 246.24 68.472 ;
     END
   END egr_tdata[54]
   PIN egr_tdata[55]
@@ -1143,7 +1143,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 68.448 246.24 68.472 ;
+        RECT  246.156 68.352 246.24 68.376 ;
     END
   END egr_tdata[55]
   PIN egr_tdata[56]
@@ -1151,7 +1151,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 68.352 246.24 68.376 ;
+        RECT  246.156 69.696 246.24 69.72 ;
     END
   END egr_tdata[56]
   PIN egr_tdata[57]
@@ -1167,7 +1167,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 68.832 246.24 68.856 ;
+        RECT  246.156 68.64 246.24 68.664 ;
     END
   END egr_tdata[58]
   PIN egr_tdata[59]
@@ -1175,7 +1175,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 69.696 246.24 69.72 ;
+        RECT  246.156 69.408 246.24 69.432 ;
     END
   END egr_tdata[59]
   PIN egr_tdata[5]
@@ -1183,7 +1183,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.152 246.24 61.176 ;
+        RECT  246.156 60.864 246.24 60.888 ;
     END
   END egr_tdata[5]
   PIN egr_tdata[60]
@@ -1191,7 +1191,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 69.504 246.24 69.528 ;
+        RECT  246.156 69.888 246.24 69.912 ;
     END
   END egr_tdata[60]
   PIN egr_tdata[61]
@@ -1199,7 +1199,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 69.408 246.24 69.432 ;
+        RECT  246.156 69.312 246.24 69.336 ;
     END
   END egr_tdata[61]
   PIN egr_tdata[62]
@@ -1207,7 +1207,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 69.312 246.24 69.336 ;
+        RECT  246.156 69.792 246.24 69.816 ;
     END
   END egr_tdata[62]
   PIN egr_tdata[63]
@@ -1215,7 +1215,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 70.56 246.24 70.584 ;
+        RECT  246.156 69.504 246.24 69.528 ;
     END
   END egr_tdata[63]
   PIN egr_tdata[6]
@@ -1223,7 +1223,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 63.36 246.24 63.384 ;
+        RECT  246.156 60.672 246.24 60.696 ;
     END
   END egr_tdata[6]
   PIN egr_tdata[7]
@@ -1231,7 +1231,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 60.96 246.24 60.984 ;
+        RECT  246.156 61.152 246.24 61.176 ;
     END
   END egr_tdata[7]
   PIN egr_tdata[8]
@@ -1239,7 +1239,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.632 246.24 61.656 ;
+        RECT  246.156 61.056 246.24 61.08 ;
     END
   END egr_tdata[8]
   PIN egr_tdata[9]
@@ -1247,7 +1247,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 61.536 246.24 61.56 ;
+        RECT  246.156 61.344 246.24 61.368 ;
     END
   END egr_tdata[9]
   PIN egr_tdest[0]
@@ -1255,7 +1255,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 74.4 246.24 74.424 ;
+        RECT  246.156 78.24 246.24 78.264 ;
     END
   END egr_tdest[0]
   PIN egr_tdest[1]
@@ -1263,7 +1263,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 74.016 246.24 74.04 ;
+        RECT  246.156 78.432 246.24 78.456 ;
     END
   END egr_tdest[1]
   PIN egr_tdest[2]
@@ -1271,7 +1271,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 73.536 246.24 73.56 ;
+        RECT  246.156 78.144 246.24 78.168 ;
     END
   END egr_tdest[2]
   PIN egr_tdest[3]
@@ -1279,7 +1279,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 74.304 246.24 74.328 ;
+        RECT  246.156 78.336 246.24 78.36 ;
     END
   END egr_tdest[3]
   PIN egr_tdest[4]
@@ -1287,7 +1287,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 73.92 246.24 73.944 ;
+        RECT  246.156 78.624 246.24 78.648 ;
     END
   END egr_tdest[4]
   PIN egr_tdest[5]
@@ -1295,7 +1295,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 69.984 246.24 70.008 ;
+        RECT  246.156 70.56 246.24 70.584 ;
     END
   END egr_tdest[5]
   PIN egr_tvalid
@@ -1303,7 +1303,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  246.156 69.888 246.24 69.912 ;
+        RECT  246.156 79.584 246.24 79.608 ;
     END
   END egr_tvalid
   PIN hclk
@@ -1311,7 +1311,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.888 155.436 129.912 155.52 ;
+        RECT  132.768 155.436 132.792 155.52 ;
     END
   END hclk
   PIN hresetn
@@ -1319,7 +1319,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.384 155.436 132.408 155.52 ;
+        RECT  135.072 155.436 135.096 155.52 ;
     END
   END hresetn
   PIN ing_tdata[0]
@@ -1327,7 +1327,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 56.736 0.084 56.76 ;
+        RECT  0 50.688 0.084 50.712 ;
     END
   END ing_tdata[0]
   PIN ing_tdata[10]
@@ -1335,7 +1335,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 49.248 0.084 49.272 ;
+        RECT  0 49.44 0.084 49.464 ;
     END
   END ing_tdata[10]
   PIN ing_tdata[11]
@@ -1343,7 +1343,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.176 0.084 46.2 ;
+        RECT  0 50.784 0.084 50.808 ;
     END
   END ing_tdata[11]
   PIN ing_tdata[12]
@@ -1351,7 +1351,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.312 0.084 45.336 ;
+        RECT  0 50.976 0.084 51 ;
     END
   END ing_tdata[12]
   PIN ing_tdata[13]
@@ -1359,7 +1359,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 60.192 0.084 60.216 ;
+        RECT  0 46.272 0.084 46.296 ;
     END
   END ing_tdata[13]
   PIN ing_tdata[14]
@@ -1367,7 +1367,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.232 0.084 47.256 ;
+        RECT  0 46.848 0.084 46.872 ;
     END
   END ing_tdata[14]
   PIN ing_tdata[15]
@@ -1375,7 +1375,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.872 0.084 55.896 ;
+        RECT  0 50.208 0.084 50.232 ;
     END
   END ing_tdata[15]
   PIN ing_tdata[16]
@@ -1383,7 +1383,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.408 0.084 45.432 ;
+        RECT  0 46.944 0.084 46.968 ;
     END
   END ing_tdata[16]
   PIN ing_tdata[17]
@@ -1391,7 +1391,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.976 0.084 51 ;
+        RECT  0 48.48 0.084 48.504 ;
     END
   END ing_tdata[17]
   PIN ing_tdata[18]
@@ -1399,7 +1399,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.984 0.084 46.008 ;
+        RECT  0 83.904 0.084 83.928 ;
     END
   END ing_tdata[18]
   PIN ing_tdata[19]
@@ -1407,7 +1407,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.504 0.084 45.528 ;
+        RECT  0 50.88 0.084 50.904 ;
     END
   END ing_tdata[19]
   PIN ing_tdata[1]
@@ -1415,7 +1415,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.072 0.084 51.096 ;
+        RECT  0 96.48 0.084 96.504 ;
     END
   END ing_tdata[1]
   PIN ing_tdata[20]
@@ -1423,7 +1423,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.6 0.084 45.624 ;
+        RECT  0 51.168 0.084 51.192 ;
     END
   END ing_tdata[20]
   PIN ing_tdata[21]
@@ -1431,7 +1431,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.264 0.084 51.288 ;
+        RECT  0 84 0.084 84.024 ;
     END
   END ing_tdata[21]
   PIN ing_tdata[22]
@@ -1439,7 +1439,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.984 0.084 58.008 ;
+        RECT  0 51.456 0.084 51.48 ;
     END
   END ing_tdata[22]
   PIN ing_tdata[23]
@@ -1447,7 +1447,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.288 0.084 48.312 ;
+        RECT  0 51.072 0.084 51.096 ;
     END
   END ing_tdata[23]
   PIN ing_tdata[24]
@@ -1455,7 +1455,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.368 0.084 46.392 ;
+        RECT  0 45.408 0.084 45.432 ;
     END
   END ing_tdata[24]
   PIN ing_tdata[25]
@@ -1463,7 +1463,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.656 0.084 58.68 ;
+        RECT  0 48.96 0.084 48.984 ;
     END
   END ing_tdata[25]
   PIN ing_tdata[26]
@@ -1471,7 +1471,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.696 0.084 45.72 ;
+        RECT  0 99.456 0.084 99.48 ;
     END
   END ing_tdata[26]
   PIN ing_tdata[27]
@@ -1479,7 +1479,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.456 0.084 51.48 ;
+        RECT  0 46.464 0.084 46.488 ;
     END
   END ing_tdata[27]
   PIN ing_tdata[28]
@@ -1487,7 +1487,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.36 0.084 51.384 ;
+        RECT  0 82.944 0.084 82.968 ;
     END
   END ing_tdata[28]
   PIN ing_tdata[29]
@@ -1495,7 +1495,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.792 0.084 45.816 ;
+        RECT  0 45.504 0.084 45.528 ;
     END
   END ing_tdata[29]
   PIN ing_tdata[2]
@@ -1503,7 +1503,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 51.168 0.084 51.192 ;
+        RECT  0 51.36 0.084 51.384 ;
     END
   END ing_tdata[2]
   PIN ing_tdata[30]
@@ -1511,7 +1511,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 48.192 0.084 48.216 ;
+        RECT  0 48.288 0.084 48.312 ;
     END
   END ing_tdata[30]
   PIN ing_tdata[31]
@@ -1519,7 +1519,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 58.944 0.084 58.968 ;
+        RECT  0 49.056 0.084 49.08 ;
     END
   END ing_tdata[31]
   PIN ing_tdata[3]
@@ -1527,7 +1527,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 47.136 0.084 47.16 ;
+        RECT  0 85.152 0.084 85.176 ;
     END
   END ing_tdata[3]
   PIN ing_tdata[4]
@@ -1535,7 +1535,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.272 0.084 46.296 ;
+        RECT  0 45.312 0.084 45.336 ;
     END
   END ing_tdata[4]
   PIN ing_tdata[5]
@@ -1543,7 +1543,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 45.888 0.084 45.912 ;
+        RECT  0 47.712 0.084 47.736 ;
     END
   END ing_tdata[5]
   PIN ing_tdata[6]
@@ -1551,7 +1551,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 55.008 0.084 55.032 ;
+        RECT  0 51.264 0.084 51.288 ;
     END
   END ing_tdata[6]
   PIN ing_tdata[7]
@@ -1559,7 +1559,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 57.12 0.084 57.144 ;
+        RECT  0 50.4 0.084 50.424 ;
     END
   END ing_tdata[7]
   PIN ing_tdata[8]
@@ -1567,7 +1567,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 46.08 0.084 46.104 ;
+        RECT  0 50.304 0.084 50.328 ;
     END
   END ing_tdata[8]
   PIN ing_tdata[9]
@@ -1575,7 +1575,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 50.304 0.084 50.328 ;
+        RECT  0 45.6 0.084 45.624 ;
     END
   END ing_tdata[9]
   PIN ing_tdest[0]
@@ -1583,7 +1583,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.768 0.084 108.792 ;
+        RECT  0 106.464 0.084 106.488 ;
     END
   END ing_tdest[0]
   PIN ing_tdest[1]
@@ -1591,7 +1591,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.576 0.084 108.6 ;
+        RECT  0 106.656 0.084 106.68 ;
     END
   END ing_tdest[1]
   PIN ing_tdest[2]
@@ -1599,7 +1599,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.96 0.084 108.984 ;
+        RECT  0 106.272 0.084 106.296 ;
     END
   END ing_tdest[2]
   PIN ing_tdest[3]
@@ -1607,7 +1607,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 109.056 0.084 109.08 ;
+        RECT  0 106.368 0.084 106.392 ;
     END
   END ing_tdest[3]
   PIN ing_tdest[4]
@@ -1615,7 +1615,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.48 0.084 108.504 ;
+        RECT  0 106.56 0.084 106.584 ;
     END
   END ing_tdest[4]
   PIN ing_tdest[5]
@@ -1623,7 +1623,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.864 0.084 108.888 ;
+        RECT  0 107.04 0.084 107.064 ;
     END
   END ing_tdest[5]
   PIN ing_tvalid
@@ -1631,7 +1631,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.384 0.084 108.408 ;
+        RECT  0 100.608 0.084 100.632 ;
     END
   END ing_tvalid
   PIN irq
@@ -1639,7 +1639,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  164.448 155.436 164.472 155.52 ;
+        RECT  130.848 155.436 130.872 155.52 ;
     END
   END irq
   PIN rst_n
@@ -1647,7 +1647,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.288 0.084 108.312 ;
+        RECT  0 100.8 0.084 100.824 ;
     END
   END rst_n
   PIN scan_clk
@@ -1655,7 +1655,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.08 0 130.104 0.084 ;
+        RECT  132.96 0 132.984 0.084 ;
     END
   END scan_clk
   PIN scan_en
@@ -1663,7 +1663,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.072 0 99.096 0.084 ;
+        RECT  98.4 0 98.424 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1671,7 +1671,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.976 0 99 0.084 ;
+        RECT  138.72 0 138.744 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1679,7 +1679,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.592 0 98.616 0.084 ;
+        RECT  183.936 0 183.96 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1687,7 +1687,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.208 0 98.232 0.084 ;
+        RECT  197.664 0 197.688 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1695,7 +1695,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.584 0 211.608 0.084 ;
+        RECT  196.608 0 196.632 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1703,7 +1703,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.872 0 211.896 0.084 ;
+        RECT  210.24 0 210.264 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1711,7 +1711,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.448 0 140.472 0.084 ;
+        RECT  186.336 0 186.36 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1719,7 +1719,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.496 0 98.52 0.084 ;
+        RECT  98.304 0 98.328 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1727,7 +1727,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.688 0 98.712 0.084 ;
+        RECT  151.008 0 151.032 0.084 ;
     END
   END scan_in[7]
   PIN scan_mode
@@ -1735,7 +1735,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.168 0 99.192 0.084 ;
+        RECT  98.496 0 98.52 0.084 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -1743,7 +1743,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.88 0 98.904 0.084 ;
+        RECT  183.552 0 183.576 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1751,7 +1751,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.4 0 98.424 0.084 ;
+        RECT  197.376 0 197.4 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1759,7 +1759,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.776 0 211.8 0.084 ;
+        RECT  196.32 0 196.344 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1767,7 +1767,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  211.68 0 211.704 0.084 ;
+        RECT  209.664 0 209.688 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1775,7 +1775,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.352 0 140.376 0.084 ;
+        RECT  186.24 0 186.264 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1783,7 +1783,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.784 0 98.808 0.084 ;
+        RECT  98.208 0 98.232 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1791,7 +1791,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.304 0 98.328 0.084 ;
+        RECT  150.72 0 150.744 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1799,7 +1799,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.648 0 171.672 0.084 ;
+        RECT  110.112 0 110.136 0.084 ;
     END
   END scan_out[7]
   PIN sync
@@ -1807,7 +1807,7 @@ MACRO agadez_sdm
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 108.672 0.084 108.696 ;
+        RECT  0 99.936 0.084 99.96 ;
     END
   END sync
   PIN VSS
