@@ -7,12 +7,12 @@ Block
 
 ``agadez_sdm`` is one flat ASAP7 block of 246.24 by 155.52 um (38,295 um\ :sup:`2`) that sits in the hub between the channelizer on its west edge and the fronthaul framer on its east edge. It takes ingress beats on ``clk_half`` from the west, sends egress words on ``clk_quarter`` to the east, and is programmed over AHB-Lite on ``hclk`` from the north. Both divided clocks are made inside the block from ``clk_core``, which is its only functional clock pin besides ``hclk``. The ports and registers are given in the interface document, and how the block works in the specification.
 
-**The block is not signed off.** The release run is run-43, a ``make signoff`` from a clean checkout of 20051a3 whose sign-off (signoff-43) failed on hold in ``shift`` from the ``scan_in`` ports (-33.7 ps at SS), clock slew at TT (88.2 ps against 60 ps) and the rebuilt check, and whose own clock-target script found ``clk_core`` at 382.0 ps of insertion and 87.1 ps of skew at SS. Each miss is listed under Known misses. The views in ``views/`` are run-43's. Most other figures in these notes are still run-40's, the release run before the clock trees were redesigned, and they will change with the next release run. Power and IR drop rest on the macros' typical-only views and are estimates.
+**The block is not signed off.** The last finished layout is run-52, a ``make signoff`` in one clean clone whose flow inputs are those of commit 0bbe828. Its sign-off (signoff-52) meets setup at every corner and leaves hold at FF (-9.9 ps in ``func``, -22.7 ps in ``shift``), clock slew at TT (110.9 ps against 60 ps) and signal slew on 28 pins open, and its own clock-target script finds ``clk_core`` at 438.0 ps of insertion and 82.2 ps of skew and ``clk_half`` at 427.8 ps of insertion at SS. Each miss is listed under Known misses. The views in ``views/`` and every figure in these notes are run-52's unless a section names another run. Power and IR drop rest on the macros' typical-only views and are estimates.
 
 Views
 =====
 
-``make views`` (scripts/views.mk) writes the hand-off views to ``build/views`` from the release run. Today that is run-43.
+``make views`` (scripts/views.mk) writes the hand-off views to ``build/views`` from the layout it is given. ``views/`` holds run-52's.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ Placement in the hub
 
 You place the block in R0, so that its ingress edge abuts the channelizer and its egress edge abuts the framer. A mirror about the vertical axis swaps those two edges, and a mirror about the horizontal axis moves the bus pins to the south. Signals route inside on M1 to M7 and the power grid takes M8 and M9, so plan the hub's nets around the block rather than over it.
 
-The flow (flow/floorplan.tcl) fixes the edge and the range of every pin group, and the pin placer picks positions inside each range in every run. You therefore take the positions from the LEF of the release run you integrate. The ranges and run-40's positions are these.
+The flow (flow/floorplan.tcl) fixes the edge and the range of every pin group, and the pin placer picks positions inside each range in every run. You therefore take the positions from the LEF of the release run you integrate. The ranges and the pin centres in run-52's LEF (build/views/agadez_sdm.lef of that run, now views/agadez_sdm.lef) are these.
 
 .. list-table::
    :header-rows: 1
@@ -65,32 +65,32 @@ The flow (flow/floorplan.tcl) fixes the edge and the range of every pin group, a
      - Edge
      - Layer
      - Range set by the floorplan
-     - run-40's positions
+     - run-52's pin centres
    * - ``clk_core``, ``rst_n``, ``sync``, ``ing_tvalid``, ``ing_tdest``
      - west
      - M4
      - y = 45.24 to 109.08 um, between the halos of the bank pairs
-     - y = 108.20 to 109.07 um
+     - y = 99.95 to 109.07 um
    * - ``ing_tdata``
      - west
      - M4
      - as above
-     - y = 45.32 to 60.20 um
+     - y = 45.32 to 99.47 um
    * - ``egr_tvalid``, ``egr_tdest``, ``egr_tdata``
      - east
      - M4
      - the whole edge
-     - y = 60.97 to 74.41 um, beside the packer macro
+     - y = 60.68 to 79.60 um, beside the packer macro
    * - ``hclk``, ``hresetn``, ``ahb_*``, ``irq``
      - north
      - M5
      - x = 98.16 to 211.95 um, over the loop
-     - x = 115.50 to 211.88 um
+     - x = 110.89 to 211.88 um
    * - ``scan_*``
      - south
      - M5
      - x = 98.16 to 211.95 um
-     - x = 98.22 to 211.88 um
+     - x = 98.22 to 210.25 um
 
 The alignment banks fill the west corners from x = 2.16 to 46.42 um, so the ingress pins enter between them. The packer macro sits at the east edge from y = 60.48 to 94.08 um with the egress registers around its read clock pin.
 
@@ -111,9 +111,9 @@ To match the block, you must do the following:
 
 Note that a timing model cannot say on which ``clk_core`` edges the divided clocks rise. That is set by sync, and a channelizer or framer one core cycle out of phase fails by a whole core period while every timing check passes.
 
-The port budgets count from the mean arrival of the port's clock at the block's registers. If you balance the channelizer's ``clk_half`` at its launch flops and the framer's ``clk_quarter`` at its capture flops to these arrivals, the budgets below apply to them directly. Insertion delay (the latest sink) is larger, 540.0 ps at SS and 338.6 ps at FF on ``clk_core``.
+The port budgets count from the mean arrival of the port's clock at the block's registers. If you balance the channelizer's ``clk_half`` at its launch flops and the framer's ``clk_quarter`` at its capture flops to these arrivals, the budgets below apply to them directly. The registers' own clock pins spread around the mean, as the second table gives; the latest ``clk_core`` register comes 459.9 ps after the clock pin at SS and 321.5 ps at FF.
 
-.. list-table:: Mean clock arrival at the block's registers from the clock pin, run-40 (signoff-40), ps
+.. list-table:: Mean clock arrival at the block's registers from the clock pin in ``func``, run-52 (make port-figures on its final database and sign-off's SPEF), ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -122,34 +122,60 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - TT
      - FF
    * - ``clk_core``
-     - 471.7
-     - 344.6
-     - 275.7
+     - 380.4
+     - 301.5
+     - 260.6
    * - ``clk_half``
-     - 425.9
-     - 310.4
-     - 247.7
+     - 396.2
+     - 310.7
+     - 264.9
    * - ``clk_quarter``
-     - 454.7
-     - 330.7
-     - 264.3
+     - 366.0
+     - 286.6
+     - 244.7
    * - ``hclk``
-     - 103.8
-     - 78.3
-     - 64.5
-   * - ``scan_clk`` in ``shift``
-     - 475.7
-     - 343.1
-     - 271.3
+     - 85.4
+     - 64.2
+     - 52.7
 
-The port registers sit close together on their trees. At SS their clocks spread by 23.5 ps over the 39 ``clk_half`` ingress registers, 5.8 ps over the 71 ``clk_quarter`` egress registers and 1.6 ps over the 107 ``hclk`` registers, and the sync register is 23.9 ps early on the ``clk_core`` mean (signoff-40).
+.. list-table:: Earliest and latest register clock pin in ``func``, run-52, ps (late arrivals, with the SDC's 5 % derate)
+   :header-rows: 1
+   :widths: 28 12 24 24 24
+
+   * - Clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 26,652
+     - 373.5 to 459.9
+     - 292.5 to 367.0
+     - 249.1 to 321.5
+   * - ``clk_half``
+     - 42
+     - 414.8 to 449.1
+     - 323.1 to 354.7
+     - 274.2 to 304.3
+   * - ``clk_quarter``
+     - 466
+     - 386.9 to 405.4
+     - 299.5 to 317.8
+     - 253.1 to 272.1
+   * - ``hclk``
+     - 118
+     - 90.1 to 98.5
+     - 66.9 to 74.5
+     - 54.2 to 61.8
+
+In ``shift`` the budgets count from the mean ``scan_clk`` arrival over every register, those behind the clock gates included, which sign-off times and these figures do not.
 
 Port budgets and margins
 ========================
 
 The SDC of each mode sets these budgets, with setup uncertainty at 3 % of each period, 8 ps of hold uncertainty and 5 % OCV. Data inputs are driven by BUFx2 and clock inputs by BUFx4. The egress outputs carry 4 fF, and the AHB, ``irq`` and scan outputs 10 fF.
 
-The slack columns give what the block leaves against each budget at its worst pin, read from signoff-40's timing on run-40. A hold slack is the time by which an input may arrive before its minimum budget, or by which an output's receiver may need more hold than the budget allows.
+The slack columns give what the block leaves against each budget at its worst pin, from make port-figures on run-52's final database and sign-off's SPEF of each corner. A hold slack is the time by which an input may arrive before its minimum budget, or by which an output's receiver may need more hold than the budget allows.
 
 .. list-table::
    :header-rows: 1
@@ -165,49 +191,49 @@ The slack columns give what the block leaves against each budget at its worst pi
    * - ``ing_*``
      - ``clk_half``
      - input 750 / 60
-     - +862.0
-     - +950.4
-     - +52.2
-     - +45.6
+     - +841.4
+     - +940.4
+     - +121.5
+     - +84.7
    * - ``sync``
      - ``clk_core``
      - input 470 / 0
-     - +128.8
-     - +253.0
-     - +146.2
-     - +77.9
+     - +102.1
+     - +242.5
+     - +158.7
+     - +85.1
    * - AHB inputs
      - ``hclk``
      - input 2500 / 0
-     - +1,823.9
-     - +2,072.6
-     - +31.9
-     - +8.2
+     - +1,761.4
+     - +2,040.8
+     - +21.1
+     - +4.9
    * - ``egr_*``
      - ``clk_quarter``
      - output 1700 / 0
-     - +1,764.6
-     - +1,854.5
-     - +128.5
-     - +63.3
+     - +1,748.6
+     - +1,856.4
+     - +118.8
+     - +50.8
    * - AHB outputs
      - ``hclk``
      - output 2500 / 0
-     - +1,727.3
-     - +2,029.4
-     - +327.3
-     - +169.3
+     - +1,878.6
+     - +2,105.8
+     - +313.7
+     - +144.5
    * - ``irq``
      - ``hclk``
      - output 2500 / 0
-     - +1,873.4
-     - +2,102.6
-     - +406.9
-     - +210.3
+     - +1,954.6
+     - +2,162.2
+     - +333.2
+     - +155.7
 
-In ``shift`` every input has 0 to 2000 ps and every output 0 to 2000 ps on ``scan_clk``, because the tester drives every pin while it shifts. There ``scan_in[1]`` misses hold by 55.1 ps at SS and 35.5 ps at FF on run-40, and every other port meets its budget.
+In ``shift`` every input has 0 to 2000 ps and every output 0 to 2000 ps on ``scan_clk``, because the tester drives every pin while it shifts. On run-52 every port meets its shift budget at every corner (signoff-52).
 
-Inside the block the margins are small. Run-40 misses setup by 9.2 ps at SS on 2 endpoints and hold by 8.6 ps at FF in ``func``. eco-38 meets setup by 6.7 ps at SS and hold by 1.0 ps at FF in both modes. The block therefore cannot absorb more hold uncertainty on ``clk_core`` than the 8 ps it is timed with, so any clock uncertainty that the hub adds on top must be checked on its internal paths as well.
+Inside the block the margins are small. Run-52 meets setup by 5.0 ps at SS and misses hold at FF by 9.9 ps in ``func`` on 30 endpoints and by 22.7 ps in ``shift`` on 61 (signoff-52). The block therefore cannot absorb more hold uncertainty on ``clk_core`` than the 8 ps it is timed with, so any clock uncertainty that the hub adds on top must be checked on its internal paths as well.
 
 ``rst_n`` and ``hresetn`` are asynchronous. In ``func`` their paths inside the block are bounded to one core cycle and have no hold check, so the hub owes them no timing beyond a clean edge.
 
@@ -240,7 +266,7 @@ The block has eight scan chains, shifted at 100 MHz on ``scan_clk``. In test you
 
 Scan flops replace plain flops after the floorplan and are stitched by location after placement, then ordered again on the built tree (flow/scan.tcl). A lockup latch sits wherever a chain changes clock domain, with an AND on ``scan_mode`` after the one into ``hclk``.
 
-.. list-table:: Chains on run-40's final database
+.. list-table:: Chains on run-52's final database (the flow's chain report after the tree's scan order)
    :header-rows: 1
    :widths: 14 14 52 20
 
@@ -249,19 +275,19 @@ Scan flops replace plain flops after the floorplan and are stitched by location 
      - Domains in shift order
      - Lockup latches
    * - 0
-     - 2,741
-     - ``clk_half`` 40, ``clk_core`` 2,701
+     - 3,407
+     - ``clk_half`` 40, ``clk_core`` 3,367
      - 1
    * - 1 to 6
-     - 2,741 each
+     - 3,407 each
      - ``clk_core``
      - 0
    * - 7
-     - 2,738
-     - ``clk_core`` 2,162, ``clk_quarter`` 463, ``hclk`` 113
+     - 3,404
+     - ``clk_core`` 2,828, ``clk_quarter`` 463, ``hclk`` 113
      - 2
 
-Fifteen registers stay out of the chains: the 8 reset synchronizer flops, which have an asynchronous reset, the 2 divider flops and the first stages of the 5 clock-crossing synchronizers. ``make scan-shift`` (scripts/scan_shift.py) traces every chain in a netlist and shifts a pattern through all eight, and it passed on run-40's final netlist. Only shift is timed. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the sign-off, so its timing has not been checked.
+Fifteen registers stay out of the chains: the 8 reset synchronizer flops, which have an asynchronous reset, the 2 divider flops and the first stages of the 5 clock-crossing synchronizers. ``make scan-shift`` (scripts/scan_shift.py) traces every chain in a netlist and shifts a pattern through all eight, and it passed on run-52's final netlist (27,253 flops). Only shift is timed. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the sign-off, so its timing has not been checked.
 
 Power
 =====
@@ -282,62 +308,53 @@ The block's supply pins are its M9 straps, 11 for VDD and 11 for VSS, each 1.6 u
      - 7.56 to 223.56 um, every 21.6 um
      - 2.76, 52.76, 102.76, 152.76 um
 
-The sign-off run computes the static drop from the workload run's power at TT, with ideal supplies at the feed points, and gives it against the TT supply of 0.70 V, so the 3 % limit is 21.0 mV on each rail. The drops of the block and of the hub's grid add, so with a 3 % limit from bump to cell the hub's grid between the bumps and the feed points may drop only what the block leaves. Sign-off gives the worse rail's drop, and on run-43 that leaves the hub's grid 2.0 mV (0.28 %) on each rail.
+The sign-off run computes the static drop from the workload run's power at TT, with ideal supplies at the feed points, and gives it against the TT supply of 0.70 V, so the 3 % limit is 21.0 mV on each rail. The drops of the block and of the hub's grid add, so with a 3 % limit from bump to cell the hub's grid between the bumps and the feed points may drop only what the block leaves. On run-52 that leaves the hub's grid 2.7 mV (0.39 %) on VDD and 1.3 mV (0.19 %) on VSS.
 
-.. list-table:: Static IR drop of the block at TT against 0.70 V (estimates)
+.. list-table:: Static IR drop of the block at TT against 0.70 V on run-52 (signoff-52, estimates)
    :header-rows: 1
    :widths: 30 30 40
 
-   * - Run
-     - Rail
+   * - Rail
      - Drop
-   * - run-43 (signoff-43)
-     - the worse rail
-     - 2.72 % (19.0 mV)
-   * - run-40 (signoff-40)
-     - VDD
-     - 2.78 % (19.5 mV)
-   * - run-40 (signoff-40)
-     - VSS
-     - 2.39 % (16.7 mV)
-   * - eco-38 (signoff-39)
-     - VDD
-     - 2.54 % (17.8 mV)
-   * - eco-38 (signoff-39)
-     - VSS
-     - 2.39 % (16.8 mV)
+     - Worst at
+   * - VDD
+     - 2.61 % (18.3 mV)
+     - ``clock_core_macro_9`` at (192.24, 150.39) um
+   * - VSS
+     - 2.82 % (19.7 mV)
+     - ``clock_core_tree_3_2_3`` at (222.80, 81.54) um
 
-On run-40 the worst VDD drop is at a clock leaf buffer at (201.9, 145.5) um in the north-east, and the worst VSS drop at (176.9, 29.7) um near the south edge. The block draws 52.5 mW on the workload at TT on run-43 (57.7 mW on run-40 and 57.8 mW on eco-38), with each of the 12 macros counted at 2 mW. Both figures are estimates, because the macros have typical-only views whose placeholder power tables were left out.
+The block draws 56.8 mW on the workload at TT on run-52, with each of the 12 macros counted at 2 mW. Both figures are estimates, because the macros have typical-only views whose placeholder power tables were left out.
 
 Known misses
 ============
 
-Each row stands in signoff/pending with its cause. The first three are checks of the sign-off command on signoff-43, and the last two the project's own scripts.
+Each row stands in signoff/pending with its cause. The first three are checks of the sign-off command on signoff-52, and the last two the project's own scripts.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 48 34
 
    * - Miss
-     - Figure on run-43
+     - Figure on run-52
      - What it means for the hub
    * - slack
-     - hold in ``shift`` -33.7 ps at SS, -30.0 ps at TT and -33.1 ps at FF on 5 endpoints, all from ``scan_in[1]`` and ``scan_in[2]`` into a scan input; setup and ``func`` hold are met (+3.9 ps at SS, +1.3 ps at FF)
-     - the tester must hold ``scan_in`` about 35 ps past the 0 ps minimum of the shift budget
+     - hold at FF -9.9 ps in ``func`` on 30 endpoints inside the block (the alignment's ``w1_data_q`` into write-queue entries), and in ``shift`` -10.7 ps at TT and -22.7 ps at FF on 61 endpoints (the packer's ``sent_q`` into ``sent_seen_q``); setup is met at every corner (+5.0 ps at SS), and every port meets its budget
+     - a part built from this layout can fail at the fast corner; nothing the hub can mend
    * - clocks
-     - clock slew 88.2 ps at TT against 60 ps on 79 of 21,943 register clock pins, behind write-queue clock gates
+     - clock slew 110.9 ps at TT against 60 ps on 1,521 of 27,271 register clock pins, behind write-queue clock gates
      - inside the block only
-   * - rebuilt
-     - the SS and FF models differed from the committed ones, which were run-40's; ``views/`` now holds run-43's
-     - take the views of the release run you integrate
+   * - electrical
+     - signal slew over Liberty's limit on 28 pins at SS, 17 at TT and 15 at FF, worst 0.429 ns at a write-queue gate clone's scan enable
+     - inside the block only
    * - clock-targets
-     - insertion on ``clk_core`` 382.0 ps at SS against 350 ps and skew 87.1 ps at SS against 80 ps; FF, the divided clocks and both crossings are met
-     - the hub's tree must be balanced to the block's arrivals, not to the planned 350 ps
-   * - scan-shift
-     - the script had no model of the new clock gates at 20051a3 (added since)
-     - the chains were traced but not simulated on run-43's netlist
+     - insertion on ``clk_core`` 438.0 ps at SS against 350 ps and skew 82.2 ps against 80 ps; ``clk_half`` insertion 427.8 ps at SS against 420 ps; FF and both crossings are met
+     - the hub's tree must be balanced to the block's arrivals given above, not to the planned 350 ps
+   * - layout-floorplan
+     - the west region's cells take 70.4 % of its free area against 70 %
+     - inside the block only
 
 What these notes rest on
 ========================
 
-The known misses, run-43's power and its IR drop come from signoff-43 on run-43 (runs/run-43.rst). The other figures come from signoff-40's report and timing tables on run-40, and from runs/eco-38.rst for signoff-39. The pin, macro and strap positions were read from run-40's final database. No view has been read for these notes, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.
+The known misses, the timing figures, power and IR drop come from signoff-52 on run-52 (runs/run-52.rst) and from ``make port-figures`` on run-52's final database with the SPEF that sign-off extracted for its views (its mean arrivals equal signoff-52's); the clock figures from the own clock-target script on the same SPEF. The pin positions were read from run-52's LEF, the chains from the flow's chain report of run-52, and the strap positions from flow/pdn.tcl. The macro positions are fixed by flow/floorplan.tcl and were read on run-40's final database. No view has been read for these notes by a hub flow, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.

@@ -77,7 +77,7 @@ was N/A, since the clone had no locked limits beside it. Own scripts: scan
 shift passed (8 chains of 2,738 to 2,741 flops), four-state passed in all
 three reset orders, SLVT share passed (5.02 % of 107,819 cells), the clock
 targets and the floorplan check's utilization failed. Worst paths:
-runs/run-40-paths.txt. The picture is doc/layout_release.png.
+runs/run-40-paths.txt. Its picture was doc/layout_release.png, which run-52's replaced.
 
 ==============================  ======================  ==================
 figure                          signoff-40 (run-40)     signoff-39 (eco-38)

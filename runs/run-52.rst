@@ -102,4 +102,68 @@ core registers' clocks later after the hold repair, and in shift the packer's
 ``clk_quarter`` registers are clocked from the divider taps, which the
 balance does not move.
 
-«ECO and sign-off»
+The swap ECO
+------------
+
+The ECO round's sessions on sign-off's SPEF, one corner and mode each,
+before and after their swaps (their own timing, not sign-off's)::
+
+  session          before       after       swaps
+  hold func FF     -20.9 ps     -9.9 ps     864 cells to RVT
+  hold shift FF    -35.4 ps     -22.7 ps    561 cells to RVT
+  setup func SS    -80.5 ps     +5.0 ps     346 cells to SLVT
+  slew func SS     16 nets listed, 6 drivers to SLVT, 10 nets left over the limit
+  slew func FF     4 nets left over the limit
+  plan func FF     71 hold endpoints under 3 ps (for the route round, not run)
+  clock func TT    185 clock nets with a register pin over 60 ps (the same)
+
+The ECO round with its final stage took 2,030 s.
+
+Sign-off (signoff-52)
+---------------------
+
+The sign-off run of the same ``make signoff`` after the swap ECO, with
+``--record`` (runs/signoff.csv)::
+
+  SIGNOFF OPEN agadez_sdm (not signed off): 24 passed; open: slack, clocks, electrical, rebuilt
+  setup      met at every corner: func +5.0 ps SS, +171.4 ps TT, +242.0 ps FF; shift +4,339.5 ps SS
+  hold func  +12.7 ps SS, +7.4 ps TT; -9.9 ps FF on 30 endpoints, w1_data_q[19] to g_entry[32].data_q[19]/D
+  hold shift +2.4 ps SS; -10.7 ps TT on 16, -22.7 ps FF on 61 endpoints, the packer's sent_q[4] to sent_seen_q[4]/D
+  output hold and removal: met in both modes at every corner
+  clock slew TT 110.9 ps (at most 60) on 1,521 of 27,271 register clock pins, g_entry[152].data_q[59] worst
+  signal slew 28 pins over at SS, 17 at TT, 15 at FF in both modes, worst 0.429 ns at g_entry[33] clone 5's SE
+  rebuilt    views/ held run-43's views
+
+RTL match, equivalence, gate-level simulation, DRC, LVS, routing, bench,
+coverage (100 %, 99.7 %), mutants (100 %, 95 %), power (56.8 mW) and IR
+(2.82 %, 19.7 mV, estimates) pass. Worst paths: runs/run-52-paths.txt.
+
+The views were then copied into views/ (make views-commit), and the pending
+list rewritten for signoff-52's misses.
+
+Own scripts
+-----------
+
+Scan shift passes (8 chains, 27,253 flops), the four-state check passes,
+SLVT is 4.19 % of 117,484 cells, the abstract check was still running when this record was written, and the floorplan
+check fails on the west region: 70.4 % against 70 % (core 68.1 %, centre
+63.9 %, east 62.9 %). The clock-target script::
+
+  target                       SS       FF       run-51 SS   run-43 SS   limit
+  clk_core insertion           438.0    306.2    429.7       382.0       350
+  clk_core skew                 82.2     68.9     78.3        87.1        80
+  clk_half insertion           427.8    289.8    446.4       378.4       420
+  clk_half skew                 32.7     28.7                 22.0        80
+  clk_quarter insertion        386.1    259.2    390.3       374.2       420
+  clk_quarter skew              17.5     18.1                 16.7        80
+  core to half crossing         70.8     50.1     84.6        78.2        80
+  core to quarter crossing      24.8     22.5     23.3        68.2        80
+
+What is left, with the causes read on these reports: hold at FF, because
+the hold repair runs on placement wires before the balance that moves the
+core registers' clocks later (and in shift the packer's divided registers
+do not move with them); clk_core's insertion and clock slew, from the west
+half's gate-clone leaves; clk_half's insertion, 7.8 ps over; signal slew at
+the gate clones' scan enables, whose repair runs on placement wires; and the
+west region's utilization.
+

@@ -99,4 +99,9 @@ trial-49,2026-12-27,f3165d9+,"clk_core arrivals of run-47 by tap and level on it
 run-49,2026-12-27,e5831e6,"make signoff THREADS=8 from a fresh clone with the leaf balance: synthesis, floorplan and placement as run-48, stopped in the tree stage to add the core root mux's move beside the root",,,,,,,,
 run-50,2026-12-27,27db1b5,"make signoff THREADS=8 from a fresh clone with the leaf balance and the root mux beside the root: tree stage 1,068 s (4,009 + 968 + 5,939 hold buffers); the balance at the start of the global-route stage took clk_core from 339.2 to 464.4 ps to 404.4 to 467.2 ps at SS on the first route's wires (212 buffers), then the stage's repair_design stopped on EST-0104 (inconsistent parasitics state)",,,,,,,,
 trial-50,2026-12-27,9a29b99,"the leaf balance as the tree stage's last session on run-50's tree, then the global-route stage by hand (4 threads): same balance figures, global route without overflow (41.06 %, 1,405,669 um), repair from -249.5 ps on 1,728 endpoints to -1.8 ps on 4 at SS (745 s), 112 hold buffers; clk_core 379.7 to 451.6 ps, clk_half 405.2 to 463.1 ps, clk_quarter 402.6 to 420.2 ps on its wires at SS without derates",-1.8,-4.3,,0,,,,112
-run-51,2026-12-27,9a29b99,"make signoff THREADS=8 from a fresh clone with the balance as the tree stage's last session: tree stage 1,167 s (4,009 + 968 + 5,939 hold buffers, balance as run-50's); global route without overflow (41.06 %, 1,405,669 um), repair from -185.0 ps on 1,681 endpoints to -23.3 ps on 31 at SS (1,521 s, 127 hold buffers); detailed route to no violation in 8 passes (55,119 to 0, 4,773 s, peak 42.2 GB); in its final stage at this landing",-23.3,-191.8,,0,,,,127
+run-51,2026-12-27,9a29b99,"make signoff THREADS=8 from a fresh clone with the balance as the tree stage's last session: tree stage 1,167 s (4,009 + 968 + 5,939 hold buffers, balance as run-50's); global route without overflow (41.06 %, 1,405,669 um), repair from -185.0 ps on 1,681 endpoints to -23.3 ps on 31 at SS (1,521 s, 127 hold buffers); detailed route to no violation in 8 passes (55,119 to 0, 4,773 s, peak 42.2 GB); finished in 14,083 s (records in runs/run-51.rst; its build folder was lost with the machine)",-23.3,-191.8,,0,,,,127
+signoff-51,2026-12-27,9a29b99,"sign-off of run-51 after the swap ECO: SIGNOFF OPEN, 24 passed; open: slack (setup SS -67.2 ps on 78, hold func FF -10.3 ps, shift TT -8.6 ps, shift FF -20.2 ps, output hold shift FF -22.5 ps), clocks (TT slew 98.3 ps), electrical (slew on 98 pins at SS), rebuilt; own clock targets fail at SS and the floorplan check fails (west 70.7 %)",-67.2,,-22.5,0,0,,,
+run-52,2026-12-28,0bbe828,"make signoff THREADS=8 in one clean clone (placement at 83b4843, the same inputs as run-51; the tree stage and later at 0bbe828): hold repair on placement wires, then the balance with macro taps from its second round (220 buffers, no macro chain), shift outputs held 30 ps further, scan-enable repair (270 buffers); global route without overflow (41.18 %, 1,407,999 um), repair from -239.7 ps on 1,737 endpoints to -15.1 ps on 14 at SS (1,635 s); detailed route to no violation in 8 passes (54,136 to 0, 5,842 s, peak 43.6 GB); sign-off before the ECO: setup SS -80.5 ps on 247, hold func FF -20.9 ps, shift FF -33.9 ps",-15.1,-57.4,,0,0,,,11051
+signoff-52,2026-12-28,0bbe828,"sign-off of run-52 after the swap ECO (864 + 561 cells to RVT, 346 to SLVT, 6 slew drivers): SIGNOFF OPEN, 24 passed; open: slack (hold func FF -9.9 ps on 30, shift TT -10.7 ps, shift FF -22.7 ps on 61), clocks (TT slew 110.9 ps), electrical (slew on 28 pins at SS), rebuilt (views/ held run-43s); own clock targets fail (clk_core 438.0 ps and 82.2 ps, clk_half 427.8 ps at SS) and the floorplan check fails (west 70.4 %)",5.0,0,-22.7,0,0,19821.2,117484,
+trial-52,2026-12-28,dd2a45b,"hold repair at FF in func on the global route's wires after the balance, on run-52's tree: 5,371 endpoints under 5 ps (-75.8 ps, TNS -24,963.6 ps); TNS to -831.8 ps in about 2,000 iterations, then unchanged over 400 more while buffers were added; stopped",,,-39.7,,,,,
+trial-52m,2026-12-28,0bbe828,"the global-route stage of run-52 with SETUP_SLACK_MARGIN = 40 at 6 threads on a copy of its cts.odb: 2,437 endpoints under the margin, -33.0 ps after 1,750 iterations; stopped to keep memory for the detailed route",,,,,,,,
