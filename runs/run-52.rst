@@ -145,7 +145,7 @@ Own scripts
 -----------
 
 Scan shift passes (8 chains, 27,253 flops), the four-state check passes,
-SLVT is 4.19 % of 117,484 cells, the abstract check was still running when this record was written, and the floorplan
+SLVT is 4.19 % of 117,484 cells, the abstract check passes all 19 items on the views that the run built, and the floorplan
 check fails on the west region: 70.4 % against 70 % (core 68.1 %, centre
 63.9 %, east 62.9 %). The clock-target script::
 
@@ -158,6 +158,9 @@ check fails on the west region: 70.4 % against 70 % (core 68.1 %, centre
   clk_quarter skew              17.5     18.1                 16.7        80
   core to half crossing         70.8     50.1     84.6        78.2        80
   core to quarter crossing      24.8     22.5     23.3        68.2        80
+
+``make signoff`` therefore ends in an error (clock-targets and
+layout-floorplan).
 
 What is left, with the causes read on these reports: hold at FF, because
 the hold repair runs on placement wires before the balance that moves the

@@ -51,7 +51,7 @@ Closed:
 - Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, a power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees (each root driving its branches through a buffer of its own, clock-gate clones by count, leaves and macro taps balanced on a global route), hold repair per corner and mode, a global-route repair on the calibrated signal wire model, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
 - Routing: the detailed route converges (run-52: 54,136 violations to 0 in eight passes, 5,842 s at 8 threads); sign-off's routing check, the kit's DRC deck and LVS found nothing on run-52.
 - Setup at every corner in both modes, hold in func at SS and TT, and output hold and removal in both modes (signoff-52); IR drop within 3 % (2.82 %, an estimate); SLVT at 4.19 %; the divided clocks' insertion at FF and skew, and both crossings at SS and FF (own clock-target script).
-- Scan: the own scan-shift script passed on run-52's final netlist (8 chains, 27,253 flops); the four-state reset check passed.
+- Scan: the own scan-shift script passed on run-52's final netlist (8 chains, 27,253 flops); the four-state reset check passed, and the abstract check passed all 19 items on run-52's views.
 - Hand-off views (`make views`, run inside `make signoff`): GDS, LEF abstract, func timing models at SS and FF written one corner a session, the netlist, sign-off's SPEF and the hub's SDC of each mode with the port budgets as numbers; `make abstract-check` reads them as the hub would (19 items; seen to fail on a moved pin and an edited arc), and sign-off's rebuilt check holds views/ to the built ones. Integration notes for the hub (doc/integration.rst, with figures from `make port-figures` on run-52), and `make latency` (134 core cycles, 126.118 ns).
 - CI: `make check` runs Verilator lint, the model's tests, the schedule stress, sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. A rehearsal on a clean clone with an empty HOME passed at 12bd3e1 in 1,395 s.
 
