@@ -139,7 +139,14 @@ coverage (100 %, 99.7 %), mutants (100 %, 95 %), power (56.8 mW) and IR
 (2.82 %, 19.7 mV, estimates) pass. Worst paths: runs/run-52-paths.txt.
 
 The views were then copied into views/ (make views-commit), and the pending
-list rewritten for signoff-52's misses.
+list rewritten for signoff-52's misses. A second sign-off of the same build
+with them (signoff-52b, without ``--record``, 2,575 s) ends::
+
+  SIGNOFF OPEN agadez_sdm (not signed off): 26 passed; open: slack, clocks, electrical
+
+with the same slack, clock and slew figures; rebuilt passes (3 of 3 views)
+and record passes (17 figures within 2 % of runs/signoff.csv), and the RTL
+match passes again.
 
 Own scripts
 -----------

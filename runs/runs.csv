@@ -105,3 +105,4 @@ run-52,2026-12-28,0bbe828,"make signoff THREADS=8 in one clean clone (placement 
 signoff-52,2026-12-28,0bbe828,"sign-off of run-52 after the swap ECO (864 + 561 cells to RVT, 346 to SLVT, 6 slew drivers): SIGNOFF OPEN, 24 passed; open: slack (hold func FF -9.9 ps on 30, shift TT -10.7 ps, shift FF -22.7 ps on 61), clocks (TT slew 110.9 ps), electrical (slew on 28 pins at SS), rebuilt (views/ held run-43s); own clock targets fail (clk_core 438.0 ps and 82.2 ps, clk_half 427.8 ps at SS) and the floorplan check fails (west 70.4 %)",5.0,0,-22.7,0,0,19821.2,117484,
 trial-52,2026-12-28,dd2a45b,"hold repair at FF in func on the global route's wires after the balance, on run-52's tree: 5,371 endpoints under 5 ps (-75.8 ps, TNS -24,963.6 ps); TNS to -831.8 ps in about 2,000 iterations, then unchanged over 400 more while buffers were added; stopped",,,-39.7,,,,,
 trial-52m,2026-12-28,0bbe828,"the global-route stage of run-52 with SETUP_SLACK_MARGIN = 40 at 6 threads on a copy of its cts.odb: 2,437 endpoints under the margin, -33.0 ps after 1,750 iterations; stopped to keep memory for the detailed route",,,,,,,,
+signoff-52b,2026-12-28,aa0c897,"sign-off of run-52's build again with views/ from run-52 and the new pending list (no --record): SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical; rebuilt and record pass",5.0,0,-22.7,0,0,19821.2,117484,

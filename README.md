@@ -8,7 +8,7 @@ agadez-sdm is a bank of 64 time-multiplexed eighth-order bandpass delta-sigma mo
 
 The design is **not signed off**: no `make signoff` from a clean checkout has ended in SIGNOFF PASS with the own scripts passing.
 
-The last finished layout is run-52: `make signoff THREADS=8` in one clean clone, whose flow inputs are those of commit 0bbe828 (runs/run-52.rst). It carries the RTL of f3165d9. Its sign-off (signoff-52, `--record`) ends in SIGNOFF OPEN with 24 checks passed and slack, clocks, electrical and rebuilt open; rebuilt failed only because views/ then held run-43's views. views/ now holds run-52's (make views-commit), and a second sign-off of run-52's build with them was under way when this was written. What run-52 misses stands in signoff/pending and under Open below.
+The last finished layout is run-52: `make signoff THREADS=8` in one clean clone, whose flow inputs are those of commit 0bbe828 (runs/run-52.rst). It carries the RTL of f3165d9. Its sign-off (signoff-52, `--record`) ends in SIGNOFF OPEN with 24 checks passed and slack, clocks, electrical and rebuilt open; rebuilt failed only because views/ then held run-43's views. views/ now holds run-52's (make views-commit), and a second sign-off of run-52's build with them and the new pending list (signoff-52b, without `--record`) ends in SIGNOFF OPEN with 26 checks passed, rebuilt and record among them, and slack, clocks and electrical open. What run-52 misses stands in signoff/pending and under Open below.
 
 Against run-43 (20051a3, signoff-43), the last layout before the 161-word write queue, run-52 meets setup at every corner, hold in func at SS and TT, the divided clocks' skews and both crossings, clk_quarter's insertion, and keeps clk_core's skew under run-43's 87.1 ps. It misses hold at FF in func (-9.9 ps on 30 endpoints) and in shift (-10.7 ps at TT, -22.7 ps at FF), the signal slew limit on 28 pins, clk_half's insertion (427.8 ps against 420 ps), and is worse than run-43 on clk_core's insertion (438.0 against 382.0 ps) and clock slew (110.9 against 88.2 ps).
 
