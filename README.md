@@ -53,7 +53,7 @@ Closed:
 - Setup at every corner in both modes, hold in func at SS and TT, and output hold and removal in both modes (signoff-52); IR drop within 3 % (2.82 %, an estimate); SLVT at 4.19 %; the divided clocks' insertion at FF and skew, and both crossings at SS and FF (own clock-target script).
 - Scan: the own scan-shift script passed on run-52's final netlist (8 chains, 27,253 flops); the four-state reset check passed, and the abstract check passed all 19 items on run-52's views.
 - Hand-off views (`make views`, run inside `make signoff`): GDS, LEF abstract, func timing models at SS and FF written one corner a session, the netlist, sign-off's SPEF and the hub's SDC of each mode with the port budgets as numbers; `make abstract-check` reads them as the hub would (19 items; seen to fail on a moved pin and an edited arc), and sign-off's rebuilt check holds views/ to the built ones. Integration notes for the hub (doc/integration.rst, with figures from `make port-figures` on run-52), and `make latency` (134 core cycles, 126.118 ns).
-- CI: `make check` runs Verilator lint, the model's tests, the schedule stress, sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. A rehearsal on a clean clone with an empty HOME passed at 12bd3e1 in 1,395 s.
+- CI: `make check` runs Verilator lint, the model's tests, the schedule stress, sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. Rehearsals on clean clones with an empty HOME passed at 12bd3e1 in 1,395 s and at 14e6de3 (with `make port-figures`) in 1,828 s.
 
 Open (signoff/pending lists sign-off's misses on run-52 and the own scripts' misses):
 
