@@ -505,7 +505,7 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=resets``
      - each reset alone in mid-traffic and at its minimum length, an access in the first cycle after each reset, a bus reset during a swap check
    * - ``test=sync_traffic``
-     - sync in mid-traffic with requests armed
+     - sync in mid-traffic with requests armed, and a sync four edges after a word's last pass, whose word must not reach the egress
    * - ``test=egress_burst``
      - 56 single-slot streams completing together beside an 8-slot stream
    * - ``test=latency``

@@ -169,8 +169,18 @@ class Epoch:
         if self.end == "restart":
             return len(self.words)
         if self.end in ("sync", "reset"):
-            return max(0, len(self.words) - DROPPABLE_AT_SYNC)
+            return max(0, self.maximum_words() - DROPPABLE_AT_SYNC)
         return sum(1 for edge in self.word_edges if edge <= stop_edge - drain)
+
+    def maximum_words(self):
+        """Words that can reach the egress. A sync discards every word not granted by E0+2, and no word
+        is granted before it joins the arbitration, so a word that joins after E0+2 is never sent. The
+        bound lets a word join one edge early: in RTL simulation the divided clocks rise a delta after
+        clk_core, so the packer's clk_quarter register takes a pending flag on the edge that sets it."""
+        if self.end != "sync":
+            return len(self.words)
+        return sum(1 for edge in self.word_edges
+                   if quarter_edge_from(edge + EGRESS_JOIN - 1, self.sync_edge) <= self.end_edge + SYNC_SEEN)
 
 
 class ModelError(Exception):

@@ -1,5 +1,6 @@
 """Reference model self-tests"""
 
+import copy
 import os
 import sys
 import unittest
@@ -369,6 +370,22 @@ class EgressTiming(Running):
             grant = grants[(0, epoch.number, number)]
             self.assertEqual((grant - block.sync_edge) % 4, 0)
             self.assertTrue(edge + 16 <= grant < edge + 20)
+
+    def test_sync_discards_words_in_flight(self):
+        # A sync four edges after a word's last pass discards that word; one 40 edges after keeps it
+        for lead, lost in ((4, 1), (40, 0)):
+            self.setUp()
+            block = self.start({i * 8: 0 for i in range(8)})
+            block.run_until(block.frame_start_edge(12))
+            trial = copy.deepcopy(block)
+            trial.run_until(block.edge + 256)
+            last = min(edge for edge in trial.current(0).word_edges if edge >= block.edge)
+            block.sync(last + lead)
+            epoch = block.epochs[0][-2]
+            self.assertEqual(epoch.end, "sync")
+            self.assertEqual(epoch.word_edges[-1], last)
+            self.assertEqual(len(epoch.words) - epoch.maximum_words(), lost)
+            self.assertEqual(epoch.minimum_words(0, 0), max(0, epoch.maximum_words() - 2))
 
 
 class EgressOrder(unittest.TestCase):

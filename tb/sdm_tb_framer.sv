@@ -84,7 +84,8 @@ module sdm_tb_framer
     end
   endfunction
 
-  // Match a word to the stream's expected words; skip only the tail that a sync may drop
+  // Match a word to the stream's expected words, of which a sync leaves at most the case's count and
+  // may drop the tail past its minimum
   function automatic void check_word(int stream, logic [63:0] data, longint edge_now);
     int number = current[stream];
     int index = position[stream];

@@ -516,7 +516,8 @@ class Plan:
                 memory.extend(beats)
                 beats_total += len(beats)
                 minimum = epoch.minimum_words(self.stop, DRAIN)
-                memory[word_index_base + slot] = (minimum << 48) | (len(epoch.words) << 32) | len(memory)
+                maximum = epoch.maximum_words()
+                memory[word_index_base + slot] = (minimum << 48) | (maximum << 32) | len(memory)
                 memory.extend(epoch.words)
                 words_total += len(epoch.words)
         memory[0] = (MAGIC << 32) | (1 << 16) | MAX_EPOCHS
@@ -1231,6 +1232,19 @@ def case_sync_traffic():
     plan.wait_frame(3, 22)
     plan.note("third sync")
     plan.sync()
+
+    # fourth sync four edges after a word's last pass, so the pass is in flight and its word is discarded
+    plan.wait_frame(12)
+    trial = copy.deepcopy(plan.block)
+    trial.run_until(plan.late + 256)
+    last = min(edge for stream in streams for edge in trial.current(stream).word_edges if edge > plan.late + 8)
+    plan.wait(last + 3)
+    plan.note("sync with a word's last pass in flight")
+    plan.sync()
+    discarded = [s for s in streams if plan.block.epochs[s][-2].maximum_words() < len(plan.block.epochs[s][-2].words)]
+    if not discarded:
+        raise PlanError("sync_traffic: the fourth sync discards no word")
+    plan.note(f"streams {discarded} lose the word in flight")
     plan.wait_frame(12)
     closing_checks(plan, streams)
     plan.end(plan.late + DRAIN)

@@ -46,7 +46,7 @@ Stage times of run-52 at 8 threads: synthesis 137 s, floorplan 58 s, global plac
 Closed:
 
 - The specification, interface and design review documents, with the schedule's lateness bounded by proof (64 core cycles, reached in the bench run `overload`) and the minimum delay (12 samples), parked words (two per stream at trim 63) and write-queue depth (161 words) derived from it, reset lengths, restart rules and register map derived, the size per unit at synthesis with the reason for each overrun (runs/size-42.rst), and the clock tree plan with its review (design review DR-19 to DR-27).
-- The bit-exact reference model with its own tests, a stress of its ingress schedule (`make stress-schedule`), the case generator and twelve generated cases, among them `sync_phase` (a sync on each of the first four core edges after the core reset's release, from every divider phase), `full_tables` (two full tables that underran at K = 8, and two swaps between full tables that underran under an order by slot count), `trim_edges` (the write queue filled to 159 of 161 words by the generator's count, then restarts of streams that hold parked words), `restart_trim` (restarts in two consecutive frames) and `ahb_errors` (streams held back until 64, 65 and 112 words are missing).
+- The bit-exact reference model with its own tests, a stress of its ingress schedule (`make stress-schedule`), the case generator and twelve generated cases, among them `sync_phase` (a sync on each of the first four core edges after the core reset's release, from every divider phase), `full_tables` (two full tables that underran at K = 8, and two swaps between full tables that underran under an order by slot count), `trim_edges` (the write queue filled to 159 of 161 words by the generator's count, then restarts of streams that hold parked words), `restart_trim` (restarts in two consecutive frames), `ahb_errors` (streams held back until 64, 65 and 112 words are missing) and `sync_traffic` (a sync four edges after a word's last pass: the bench fails if that word reaches the egress). At a sync the bench holds each stream to the words that can join the egress arbitration by E0+2, as the specification's Sync section gives, and allows at most two of those to be dropped.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers, 105,424 cells in the flow's synthesis and 105,412 in sign-off's (run-52). NUM_SECTIONS stays 4: the four sections took 19.3 % of the 91,247 synthesized cells with the 97-word queue (runs/size-42.rst), so no setting comes near the plan's 44,000, and the overrun lies in the alignment, the scheduler and the packer, whose per-entry and per-stream state is built from flops.
 - Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, a power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees (each root driving its branches through a buffer of its own, clock-gate clones by count, leaves and macro taps balanced on a global route), hold repair per corner and mode, a global-route repair on the calibrated signal wire model, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
 - Routing: the detailed route converges (run-52: 54,136 violations to 0 in eight passes, 5,842 s at 8 threads); sign-off's routing check, the kit's DRC deck and LVS found nothing on run-52.
@@ -63,7 +63,7 @@ Open (signoff/pending lists sign-off's misses on run-52 and the own scripts' mis
 - Signal slew over Liberty's limit on 28 pins at SS, 17 at TT and 15 at FF (signoff-52, worst 0.429 ns at a write-queue clone's scan enable). The scan-enable repair runs on placement wires, which read these nets short.
 - Utilization: the west region is at 70.4 % against the floorplan check's 70 % (own floorplan check on run-52). The planned size of 96,000 cells is exceeded (105,412 synthesized, 117,484 placed). The detailed route peaks at 43.6 GB at 8 threads on a 48 GB machine.
 - The hub needs multicycles on the divided-clock ports, which the models cannot carry; the models hold func only and no OCV, and clock-to-output arcs only the maximum delay (doc/integration.rst).
-- Weaknesses of the tests: the consecutive restarts of `restart_trim` reach the fault only when the old word sits in a higher queue entry than the new word 0, which the model does not see, so the seed was picked by trial and a later RTL change could stop it reaching the fault; the behind part of `ahb_errors` uses a 53-slot table, not a full one, and on the RTL before f3165d9 it stopped after 37 errors, all of stream 40, so the 65-word case alone was not seen to fail there; the parked-word restarts of `trim_edges` kill the entry-59 mutant only while the new copy lands in a lower entry, and entries 144 to 159 are empty at both restarts; the model may run up to about 3 edges past a request's first edge, and the schedule stress stops on an event that falls there; it passes at its default seeds, and not every other seed has been tried.
+- Weaknesses of the tests: the consecutive restarts of `restart_trim` reach the fault only when the old word sits in a higher queue entry than the new word 0, which the model does not see, so the seed was picked by trial and a later RTL change could stop it reaching the fault; the behind part of `ahb_errors` uses a 53-slot table, not a full one, and on the RTL before f3165d9 it stopped after 37 errors, all of stream 40, so the 65-word case alone was not seen to fail there; the parked-word restarts of `trim_edges` kill the entry-59 mutant only while the new copy lands in a lower entry, and entries 144 to 159 are empty at both restarts; the model may run up to about 3 edges past a request's first edge, and the schedule stress stops on an event that falls there; it passes at its default seeds, and not every other seed has been tried. In RTL simulation the divided clocks rise a delta after clk_core, so a clk_quarter or clk_half register takes the value that a core register takes on the same edge, where on silicon it takes the one before: a probe of `full_tables` saw a word join the egress arbitration on the clk_quarter edge that set its pending flag (t + 15, against the specification's t + 16). The bench's bound at a sync admits that edge. No other crossing from clk_core into a divided domain was probed for it, and the gate-level runs, whose cells have no delay, were not examined for it.
 - Weaknesses carried over: the ECO route's DRT-1231 stops with no pre-check; one mutant of sign-off's sample (c1_live stuck at 1, which only adds bank reads in fill passes) survives from the ports, and the bank-read check of `make bench` catches it; placement is sensitive to small RTL changes; the pin placer does not keep bit order along the edges; sign-off's RTL-match check once failed in a run by hand beside another (5,332 s at 6 jobs), whose proof ran at ABC's conflict limit of 100 where the passing runs ran at 3,000; what sets the limit was not traced, so the check can still fail on a loaded machine. `make port-figures` leaves shift to sign-off, since OpenSTA leaves the registers behind the clock gates unclocked there.
 
 ## RTL freeze
