@@ -501,7 +501,7 @@ A bit-exact reference model follows this specification and the interface documen
    * - ``test=restart_trim``
      - streams removed and restored by swaps, RESTART requests, trims changed in traffic, an old beat captured on the edge that restarts its stream, an underrun in the last pass before a restart, then after a reset streams restarted in two consecutive frames (by two requests, or by a swap that gives them slots and a request), with a word of the middle numbering stored before the second restart
    * - ``test=overload``
-     - loop overload on every stream with full-range coefficients, every sticky bit read and cleared, then RESTART rounds that leave out one slot at a time
+     - loop overload on every stream with full-range coefficients, every sticky bit read and cleared, then RESTART rounds that leave out one slot at a time, then stream 0 on a zero row with its OVERLOAD bit set through a clear of OVERLOAD1 and cleared by bit 0 of OVERLOAD0
    * - ``test=resets``
      - each reset alone in mid-traffic and at its minimum length, an access in the first cycle after each reset, a bus reset during a swap check
    * - ``test=sync_traffic``

@@ -1039,8 +1039,37 @@ def case_overload():
     plan.wait_after(200)
     closing_checks(plan, [30, 31, 32, 33])
     every_stream_overloads(plan, wide_from, silent_from)
+    clear_one_half(plan)
     plan.end(plan.late + DRAIN)
     return plan
+
+
+def clear_one_half(plan):
+    """Stop stream 0's overloads, then clear OVERLOAD1 and OVERLOAD0 apart: each write clears its own half only."""
+    plan.note("stream 0 restarts on a zero row")
+    plan.write_coefficients(0, [0] * 13 + [0x20000])
+    plan.write_mask("flip", 1)
+    plan.write_mask("restart", 1)
+    frame = plan.next_target(CORE_ACCESS) + 2
+    plan.request("flip", frame)
+    plan.request("restart", frame)
+    plan.wait_frame(frame + 4)
+    plan.block.run_until(plan.late)
+    if any(edge >= plan.frame_edge(frame) and stream == 0 for edge, stream in plan.block.events["overload"]):
+        raise PlanError("overload: stream 0 still overloads on the zero row")
+
+    # the bit of stream 0 must stay through a clear of OVERLOAD1 and go with a clear of its own bit
+    plan.note("clear OVERLOAD1, then bit 0 of OVERLOAD0")
+    for mask in ((0xFFFFFFFF << 32), 1):
+        value, certain = plan.read_overload()
+        if not value & certain & 1:
+            raise PlanError(f"overload: stream 0's bit is not certainly set before the clear of {mask:016x}")
+        plan.write(OVERLOAD[1 if mask >> 32 else 0], (mask >> 32 if mask >> 32 else mask) & 0xFFFFFFFF)
+        plan.block.clear_sticky("overload", mask, plan.early, plan.late)
+        plan.wait_after(64)
+    value, certain = plan.read_overload()
+    if value & 1 or not certain & 1:
+        raise PlanError("overload: stream 0's bit is not certainly clear after the clear of its own bit")
 
 
 def every_stream_overloads(plan, wide_from, silent_from):

@@ -46,7 +46,7 @@ Stage times of run-52 at 8 threads: synthesis 137 s, floorplan 58 s, global plac
 Closed:
 
 - The specification, interface and design review documents, with the schedule's lateness bounded by proof (64 core cycles, reached in the bench run `overload`) and the minimum delay (12 samples), parked words (two per stream at trim 63) and write-queue depth (161 words) derived from it, reset lengths, restart rules and register map derived, the size per unit at synthesis with the reason for each overrun (runs/size-42.rst), and the clock tree plan with its review (design review DR-19 to DR-27).
-- The bit-exact reference model with its own tests, a stress of its ingress schedule (`make stress-schedule`), the case generator and twelve generated cases, among them `sync_phase` (a sync on each of the first four core edges after the core reset's release, from every divider phase), `full_tables` (two full tables that underran at K = 8, and two swaps between full tables that underran under an order by slot count), `trim_edges` (the write queue filled to 159 of 161 words by the generator's count, then restarts of streams that hold parked words), `restart_trim` (restarts in two consecutive frames), `ahb_errors` (streams held back until 64, 65 and 112 words are missing) and `sync_traffic` (a sync four edges after a word's last pass: the bench fails if that word reaches the egress). At a sync the bench holds each stream to the words that can join the egress arbitration by E0+2, as the specification's Sync section gives, and allows at most two of those to be dropped.
+- The bit-exact reference model with its own tests, a stress of its ingress schedule (`make stress-schedule`), the case generator and twelve generated cases, among them `sync_phase` (a sync on each of the first four core edges after the core reset's release, from every divider phase), `full_tables` (two full tables that underran at K = 8, and two swaps between full tables that underran under an order by slot count), `trim_edges` (the write queue filled to 159 of 161 words by the generator's count, then restarts of streams that hold parked words), `restart_trim` (restarts in two consecutive frames), `ahb_errors` (streams held back until 64, 65 and 112 words are missing), `sync_traffic` (a sync four edges after a word's last pass: the bench fails if that word reaches the egress) and `overload` (ending with a clear of OVERLOAD1 that must leave stream 0's bit set, then a clear of that bit alone). At a sync the bench holds each stream to the words that can join the egress arbitration by E0+2, as the specification's Sync section gives, and allows at most two of those to be dropped.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers, 105,424 cells in the flow's synthesis and 105,412 in sign-off's (run-52). NUM_SECTIONS stays 4: the four sections took 19.3 % of the 91,247 synthesized cells with the 97-word queue (runs/size-42.rst), so no setting comes near the plan's 44,000, and the overrun lies in the alignment, the scheduler and the packer, whose per-entry and per-stream state is built from flops.
 - Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, a power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees (each root driving its branches through a buffer of its own, clock-gate clones by count, leaves and macro taps balanced on a global route), hold repair per corner and mode, a global-route repair on the calibrated signal wire model, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
 - Routing: the detailed route converges (run-52: 54,136 violations to 0 in eight passes, 5,842 s at 8 threads); sign-off's routing check, the kit's DRC deck and LVS found nothing on run-52.
