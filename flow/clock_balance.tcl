@@ -122,9 +122,51 @@ proc delay_leaf { leaf master } {
   $buffer setPlacementStatus PLACED
 }
 
+# Give the slowest clock gates a stronger cell
+# A clone of a write-queue entry's gate drives its registers directly, over wires that route long
+# in the crowded west half: signoff-52 read 110.9 ps of clock slew at TT on 1,521 register clock
+# pins behind such clones, against 60 ps, and those registers set clk_core's latest leaves. Every
+# gate whose registers see more than CLOCK_GATE_SLEW_LIMIT ps of slew at SS on the global route's
+# wires becomes CLOCK_GATE_STRONG_CELL, which keeps the pins and the function; an empty cell name
+# turns the step off.
+proc strengthen_gates { master limit } {
+  set swapped 0
+  set pins 0
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+    set worst 0.0
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    foreach pin $loads {
+      set slew [get_property $pin slew_max_rise]
+      if { [string is double -strict $slew] && $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { $worst > $limit && [get_property $cell ref_name] ne [$master getName] } {
+      [sta::sta_to_db_inst $cell] swapMaster $master
+      incr swapped
+      incr pins [llength $loads]
+    }
+  }
+  return [list $swapped $pins]
+}
+
 pin_access
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
+if { [info exists ::env(CLOCK_GATE_STRONG_CELL)] && $::env(CLOCK_GATE_STRONG_CELL) ne "" } {
+  set strong_master [[ord::get_db] findMaster $::env(CLOCK_GATE_STRONG_CELL)]
+  if { $strong_master eq "NULL" } {
+    utl::error FLW 954 "Clock gate cell $::env(CLOCK_GATE_STRONG_CELL) not found."
+  }
+  lassign [strengthen_gates $strong_master $::env(CLOCK_GATE_SLEW_LIMIT)] swapped pins
+  puts "clock balance: $swapped clock gates with more than $::env(CLOCK_GATE_SLEW_LIMIT) ps of slew at a register\
+    became $::env(CLOCK_GATE_STRONG_CELL) ($pins register clock pins)"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 set leaves [leaf_spans]
 set macros [macro_spans]
 if { [dict size $macros] == 0 } {

@@ -80,18 +80,35 @@ $(FLOW_WORK)/place_repair.odb: $(FLOW_WORK)/detail_place.odb flow/place_repair.t
 # Clock tree, routing and the final database
 # Each session loads one corner. With two loaded, a divided clock takes the slow corner's
 # latency up to its divider at the fast corner too, and hold repair then pads crossings that
-# have no miss. The tree and its setup and hold repair run at SS, and hold is then repaired
-# at FF in both modes and at SS in shift, each in a session of its own. The placement-repair
-# result stands in for the flow's own 3_place.odb.
+# have no miss. The tree and its setup and hold repair run at SS, hold is then repaired at FF
+# in both modes and at SS in shift on placement wires, the core tree's leaves are balanced, and
+# hold is repaired once more in the same three corners and modes on the global route's wires, each
+# in a session of its own. The placement-repair result stands in for the flow's own 3_place.odb.
 FLOW_LATE = $(ORFS_SLOW) DONT_USE_CELLS='$(FLOW_DONT_USE)' FLOW_RVT=1 \
 	FLOW_FUNC_SDC=$(abspath constraints/func.sdc) FLOW_SHIFT_SDC=$(abspath constraints/shift.sdc)
 # The FF and shift sessions repair to margins below the 15 ps of the SS repair. With the
 # project's own clock tree, 5,378 of the 5,858 shift hold paths under 20 ps at FF lay between 10
 # and 20 ps (scan hops between registers of one group), and a 20 ps margin padded 5,419 of them
 # (cts-42g) where 10 ps padded 494 (cts-42h). Shift is repaired to 10 ps and func at FF to 5.
+# On run-53's tree a 5 ps shift margin padded 223 paths where 10 ps padded 5,955, but the global
+# route after those sessions then read clk_core's registers up to 498.6 ps against 464.4 ps, the
+# balance's target rose from 436.3 to 475.0 ps, and the func session after it stalled at -70.3 ps
+# (runs/run-53.rst), so the margin stays 10.
 HOLD_MARGIN_FUNC = 5
 HOLD_MARGIN_SHIFT = 10
-FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_REPAIR_DESIGN=0 HOLD_OUTPUT_EXTRA=0
+FLOW_HOLD = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold.tcl HOLD_REPAIR_DESIGN=0 HOLD_OUTPUT_EXTRA=0 \
+	HOLD_WIRES=placement HOLD_BUFFER_PERCENT=20
+# After the balance, hold is repaired again at FF in both modes, and slew, capacitance and hold
+# at SS in shift, each session on the global route's wires of a route of its own
+# (flow/hold.tcl). The balance moves the early leaves' registers later, which the sessions ahead
+# of it cannot see (run-52: hold at FF -20.9 ps in func and -33.9 ps in shift before its ECO).
+# On run-53's tree they found 2,024 endpoints under the margin in func at FF (-33.5 ps) and 971 in
+# shift (-50.2 ps), and met it with 1,906 and 969 buffers. Each of these sessions may add at most
+# HOLD_LATE_BUFFER_PERCENT % of the cells as buffers, so that a session that stalls ends.
+HOLD_MARGIN_LATE = 5
+HOLD_LATE_BUFFER_PERCENT = 3
+FLOW_HOLD_LATE = $(FLOW_HOLD) HOLD_WIRES=global HOLD_BUFFER_PERCENT=$(HOLD_LATE_BUFFER_PERCENT) \
+	HOLD_SLACK_MARGIN=$(HOLD_MARGIN_LATE)
 # The shift sessions hold the outputs HOLD_OUTPUT_EXTRA_SHIFT ps further, for the balance's move of
 # the reference register (flow/hold.tcl).
 HOLD_OUTPUT_EXTRA_SHIFT = 30
@@ -101,8 +118,17 @@ FLOW_SCAN_ORDER = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/scan_order.tcl CORN
 	RUN_LOG_NAME_STEM=4_1_scan_order
 # The core tree's leaves and macro taps are then balanced on a global route at SS after the hold
 # repairs, in a session of their own (flow/clock_balance.tcl).
+# Before it, every clock gate whose registers see more than CLOCK_GATE_SLEW_LIMIT ps of clock slew
+# at SS on that route's wires becomes CLOCK_GATE_STRONG_CELL; an empty name turns that step off.
+# It is off: on run-53's tree, ICGx8DC for the 172 gates over 78 ps (2,409 register clock pins,
+# the rank of signoff-52's 1,521 pins over 60 ps at TT) took the registers' arrivals before the
+# balance from 339.2-464.4 to 346.6-527.2 ps and its target from 436.3 to 488.5 ps
+# (runs/run-53.rst).
+CLOCK_GATE_STRONG_CELL ?=
+CLOCK_GATE_SLEW_LIMIT ?= 1000
 FLOW_BALANCE = $(FLOW_LATE) run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl CORNER=WC \
-	BALANCE_INPUT=4_4_hold_shift_slow BALANCE_OUTPUT=4_5_clock_balance RUN_LOG_NAME_STEM=4_5_clock_balance
+	BALANCE_INPUT=4_4_hold_shift_slow BALANCE_OUTPUT=4_5_clock_balance RUN_LOG_NAME_STEM=4_5_clock_balance \
+	CLOCK_GATE_STRONG_CELL=$(CLOCK_GATE_STRONG_CELL) CLOCK_GATE_SLEW_LIMIT=$(CLOCK_GATE_SLEW_LIMIT)
 
 .PHONY: tree clock-tree global-route detail-route final final-stage eco-plan eco-plan-clock eco-whatif eco-apply eco-route eco-swap
 
@@ -134,18 +160,25 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/hold.tcl flow/unclocked.tcl flo
 	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_2_hold_func_fast HOLD_OUTPUT=4_3_hold_shift_fast \
 	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) RUN_LOG_NAME_STEM=4_3_hold_shift_fast && \
 	$(FLOW_HOLD) HOLD_SLACK_MARGIN=$(HOLD_MARGIN_SHIFT) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_3_hold_shift_fast HOLD_OUTPUT=4_4_hold_shift_slow \
-	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) HOLD_REPAIR_DESIGN=1 RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
+	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) RUN_LOG_NAME_STEM=4_4_hold_shift_slow && \
 	$(FLOW_BALANCE) && \
-	cp $(FLOW_RESULTS)/4_5_clock_balance.odb $(FLOW_RESULTS)/4_cts.odb && \
+	$(FLOW_HOLD_LATE) CORNER=BC HOLD_MODE=func HOLD_INPUT=4_5_clock_balance HOLD_OUTPUT=4_6_hold_func_fast_late \
+	  RUN_LOG_NAME_STEM=4_6_hold_func_fast_late && \
+	$(FLOW_HOLD_LATE) CORNER=BC HOLD_MODE=shift HOLD_INPUT=4_6_hold_func_fast_late HOLD_OUTPUT=4_7_hold_shift_fast_late \
+	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) RUN_LOG_NAME_STEM=4_7_hold_shift_fast_late && \
+	$(FLOW_HOLD_LATE) CORNER=WC HOLD_MODE=shift HOLD_INPUT=4_7_hold_shift_fast_late HOLD_OUTPUT=4_8_hold_shift_slow_late \
+	  HOLD_OUTPUT_EXTRA=$(HOLD_OUTPUT_EXTRA_SHIFT) HOLD_REPAIR_DESIGN=1 RUN_LOG_NAME_STEM=4_8_hold_shift_slow_late && \
+	cp $(FLOW_RESULTS)/4_8_hold_shift_slow_late.odb $(FLOW_RESULTS)/4_cts.odb && \
 	cp $(FLOW_RESULTS)/4_cts.odb $@ && \
 	echo "flow: hold repair and clock balance took $$(( $$(date +%s) - start )) s"
 
 # The repair after global routing keeps 30 % of slew and 20 % of capacitance in hand and removes no
 # buffer. On run-40's route, sign-off's extraction gave 27 to 38 % more slew than this estimate,
 # and the timing repair's removal of two buffers after the design repair merged nets into ones of
-# 17 and 18 loads that stayed over the slew limit (runs/slew-42.rst). Hold is not repaired again on
-# the global route's wires: sessions of one corner at FF there (run-43) put 1,286 buffers on paths
-# whose setup at SS they cannot see, and setup before the ECO fell from -20.7 to -156.9 ps.
+# 17 and 18 loads that stayed over the slew limit (runs/slew-42.rst). Hold at FF is not repaired after
+# this stage's setup repair: sessions of one corner at FF there (run-43) put 1,286 buffers on paths
+# whose setup at SS they cannot see, and setup before the ECO fell from -20.7 to -156.9 ps. The
+# sessions at the end of the tree stage come ahead of this repair, which can mend their setup.
 $(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl flow/signal_wires.tcl
 	@echo "flow: global route"
 	@start=$$(date +%s); \

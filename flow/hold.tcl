@@ -26,7 +26,28 @@ if { $::env(HOLD_MODE) eq "shift" } {
 }
 set_propagated_clock [all_clocks]
 stop_on_unclocked $tag
-estimate_parasitics -placement
+
+# Estimate the wires from placement, or from a global route of the session's own
+# The sessions ahead of the core tree's leaf balance read placement wires, which show the tree as
+# balanced. The balance then moves the early leaves' registers later by its chains, and the west
+# half's leaves stay 40 to 100 ps late on routed wires (runs/trial-49.rst), so the sessions after
+# it route first and read the global route's wires, which follow the extraction's clock arrivals
+# to about 10 ps (the same record). The route is not kept: the global-route stage routes again.
+proc estimate_wires { } {
+  if { $::env(HOLD_WIRES) eq "global" } {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if { $::env(HOLD_WIRES) eq "global" } {
+  source [file join [file dirname [info script]] route_layers.tcl]
+  pin_access
+  global_route -congestion_iterations 30
+} elseif { $::env(HOLD_WIRES) ne "placement" } {
+  error "$tag: HOLD_WIRES is '$::env(HOLD_WIRES)'; it must be placement or global"
+}
+estimate_wires
 
 # Hold the outputs to a larger margin in shift
 # The port budgets count from the register nearest the mean clock arrival. The core tree's leaf
@@ -47,26 +68,47 @@ if { $::env(HOLD_MODE) eq "shift" && $::env(HOLD_OUTPUT_EXTRA) > 0 } {
 # Repair slew and capacitance where the mode leaves the scan enables free
 # The func SDC holds scan_en by case analysis, so the flow's other repairs leave the gate clones'
 # scan-enable nets alone, and on run-51's extraction one reached 0.845 ns of slew at SS against
-# Liberty's 0.32 ns. The shift session at SS, whose SDC leaves scan_en free at the clock gates,
-# repairs them first, with the global-route stage's margins.
+# Liberty's 0.32 ns. The shift session at SS after the balance, whose SDC leaves scan_en free at
+# the clock gates, repairs them first, with the global-route stage's margins, on the global
+# route's wires: run on placement wires, which read the clones' scan-enable nets short, the repair
+# left 28 pins over the limit at sign-off (signoff-52).
 if { $::env(HOLD_REPAIR_DESIGN) } {
   log_cmd repair_design -slew_margin 30 -cap_margin 20 -verbose
-  detailed_placement
-  estimate_parasitics -placement
+  if { $::env(HOLD_WIRES) eq "global" } {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+  } else {
+    detailed_placement
+  }
+  estimate_wires
 }
 puts "$tag: before repair"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+report_tns -min -digits 1
 
 # Repair hold alone, leaving setup as it is
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# HOLD_BUFFER_PERCENT bounds the buffers that one session may add, as a share of the cells. On the
+# global route's wires without the repairs ahead of the balance, the func session at FF found 5,371
+# endpoints under its margin and went on adding buffers with no gain after about 2,000 iterations
+# (runs/run-52.rst); the bound stops such a session, whose log then says so.
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
+if { $::env(HOLD_WIRES) eq "global" } {
+  puts "$tag: after repair, before legalization"
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  report_tns -min -digits 1
+}
 detailed_placement
 check_placement -verbose
 connect_supplies
 
-estimate_parasitics -placement
-puts "$tag: after repair"
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
+if { $::env(HOLD_WIRES) ne "global" } {
+  estimate_wires
+  puts "$tag: after repair"
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+}
 
 write_db $::env(RESULTS_DIR)/$::env(HOLD_OUTPUT).odb
