@@ -179,10 +179,10 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/tree.odb flow/hold.tcl flow/unclocked.tcl flo
 # this stage's setup repair: sessions of one corner at FF there (run-43) put 1,286 buffers on paths
 # whose setup at SS they cannot see, and setup before the ECO fell from -20.7 to -156.9 ps. The
 # sessions at the end of the tree stage come ahead of this repair, which can mend their setup.
-$(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/route_layers.tcl flow/signal_wires.tcl
+$(FLOW_WORK)/grt.odb: $(FLOW_WORK)/cts.odb flow/global_route_pre.tcl flow/route_layers.tcl flow/signal_wires.tcl
 	@echo "flow: global route"
 	@start=$$(date +%s); \
-	$(FLOW_LATE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route_layers.tcl SLEW_MARGIN=30 CAP_MARGIN=20 \
+	$(FLOW_LATE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_pre.tcl SLEW_MARGIN=30 CAP_MARGIN=20 \
 	  SKIP_BUFFER_REMOVAL=1 do-5_1_grt && \
 	cp $(FLOW_RESULTS)/5_1_grt.odb $@ && \
 	echo "flow: global route took $$(( $$(date +%s) - start )) s"
