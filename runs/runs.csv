@@ -106,3 +106,5 @@ signoff-52,2026-12-28,0bbe828,"sign-off of run-52 after the swap ECO (864 + 561 
 trial-52,2026-12-28,dd2a45b,"hold repair at FF in func on the global route's wires after the balance, on run-52's tree: 5,371 endpoints under 5 ps (-75.8 ps, TNS -24,963.6 ps); TNS to -831.8 ps in about 2,000 iterations, then unchanged over 400 more while buffers were added; stopped",,,-39.7,,,,,
 trial-52m,2026-12-28,0bbe828,"the global-route stage of run-52 with SETUP_SLACK_MARGIN = 40 at 6 threads on a copy of its cts.odb: 2,437 endpoints under the margin, -33.0 ps after 1,750 iterations; stopped to keep memory for the detailed route",,,,,,,,
 signoff-52b,2026-12-28,aa0c897,"sign-off of run-52's build again with views/ from run-52 and the new pending list (no --record): SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical; rebuilt and record pass",5.0,0,-22.7,0,0,19821.2,117484,
+trial-53y,2026-12-28,6390622,"tree stage of run-53 with HOLD_MARGIN_SHIFT = 5: 223 shift buffers at FF against 5,955; balance target 475.0 ps against 436.3; the func session at FF after the balance found 4,561 endpoints (-109.5 ps) and stood at -70.3 ps after about 4,300 iterations; stopped",,,-70.3,,,,,
+trial-53z,2026-12-28,6390622,"trial-53y with the 172 clock gates over 78 ps of slew made ICGx8DC before the balance: registers 346.6-527.2 ps before it, target 488.5 ps; stopped",,,,,,,,

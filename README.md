@@ -48,7 +48,7 @@ Closed:
 - The specification, interface and design review documents, with the schedule's lateness bounded by proof (64 core cycles, reached in the bench run `overload`) and the minimum delay (12 samples), parked words (two per stream at trim 63) and write-queue depth (161 words) derived from it, reset lengths, restart rules and register map derived, the size per unit at synthesis with the reason for each overrun (runs/size-42.rst), and the clock tree plan with its review (design review DR-19 to DR-27).
 - The bit-exact reference model with its own tests, a stress of its ingress schedule (`make stress-schedule`), the case generator and twelve generated cases, among them `sync_phase` (a sync on each of the first four core edges after the core reset's release, from every divider phase), `full_tables` (two full tables that underran at K = 8, and two swaps between full tables that underran under an order by slot count), `trim_edges` (the write queue filled to 159 of 161 words by the generator's count, then restarts of streams that hold parked words), `restart_trim` (restarts in two consecutive frames), `ahb_errors` (streams held back until 64, 65 and 112 words are missing), `sync_traffic` (a sync four edges after a word's last pass: the bench fails if that word reaches the egress) and `overload` (ending with a clear of OVERLOAD1 that must leave stream 0's bit set, then a clear of that bit alone). At a sync the bench holds each stream to the words that can join the egress arbitration by E0+2, as the specification's Sync section gives, and allows at most two of those to be dropped.
 - The full-size RTL of every unit at NUM_SECTIONS = 4, with all 12 macros behind wrappers, 105,424 cells in the flow's synthesis and 105,412 in sign-off's (run-52). NUM_SECTIONS stays 4: the four sections took 19.3 % of the 91,247 synthesized cells with the 97-word queue (runs/size-42.rst), so no setting comes near the plan's 44,000, and the overrun lies in the alignment, the scheduler and the packer, whose per-entry and per-stream state is built from flops.
-- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, a power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees (each root driving its branches through a buffer of its own, clock-gate clones by count, leaves and macro taps balanced on a global route), hold repair per corner and mode, a global-route repair on the calibrated signal wire model, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
+- Constraints for func and shift, the sign-off configuration, and the flow to GDS: a designed floorplan, a power grid up to M9 with feed points every 50 um, eight scan chains with lockup latches, the project's own clock trees (each root driving its branches through a buffer of its own, clock-gate clones by count, leaves and macro taps balanced on a global route), hold repair per corner and mode on placement wires before the balance and again on a global route's wires after it, with the scan-enable slew repair in shift on those wires, a global-route repair on the calibrated signal wire model, a detailed route that runs to no violation, a Vt-swap ECO on the routed database planned on sign-off's own SPEF, and the hand-off views.
 - Routing: the detailed route converges (run-52: 54,136 violations to 0 in eight passes, 5,842 s at 8 threads); sign-off's routing check, the kit's DRC deck and LVS found nothing on run-52.
 - Setup at every corner in both modes, hold in func at SS and TT, and output hold and removal in both modes (signoff-52); IR drop within 3 % (2.82 %, an estimate); SLVT at 4.19 %; the divided clocks' insertion at FF and skew, and both crossings at SS and FF (own clock-target script).
 - Scan: the own scan-shift script passed on run-52's final netlist (8 chains, 27,253 flops); the four-state reset check passed, and the abstract check passed all 19 items on run-52's views.
@@ -58,9 +58,9 @@ Closed:
 Open (signoff/pending lists sign-off's misses on run-52 and the own scripts' misses):
 
 - The release is not signed off, and release 1.0 is not tagged. signoff-52 is open on slack, clocks and electrical, and the own clock-target and floorplan scripts fail on run-52.
-- Hold at FF: -9.9 ps in func on 30 endpoints (the alignment's `w1_data_q` into write-queue entries' data) and, in shift, -10.7 ps at TT on 16 and -22.7 ps at FF on 61 (the packer's `clk_quarter` register `sent_q` into `sent_seen_q`), after the swap ECO (signoff-52; before it -20.9 and -33.9 ps). Hold is repaired on placement wires before the core tree's leaf balance, which then moves most core registers' clocks later; in shift the divided registers hang on the divider taps, which the balance does not move. A repair on the global route's wires after the balance found 5,371 endpoints in func at FF and stalled (runs/run-52.rst).
+- Hold at FF: -9.9 ps in func on 30 endpoints (the alignment's `w1_data_q` into write-queue entries' data) and, in shift, -10.7 ps at TT on 16 and -22.7 ps at FF on 61 (the packer's `clk_quarter` register `sent_q` into `sent_seen_q`), after the swap ECO (signoff-52; before it -20.9 and -33.9 ps). Run-52's flow repaired hold on placement wires only, before the core tree's leaf balance, which then moves most core registers' clocks later; in shift the divided registers hang on the divider taps, which the balance does not move. The flow now repairs hold again after the balance on a global route's wires (runs/run-53.rst); no layout of it has finished.
 - Clocks: clk_core's insertion is 438.0 ps at SS against 350 ps (run-43: 382.0 ps), its skew 82.2 ps against 80 ps, and clk_half's insertion 427.8 ps against 420 ps. The balance raises the early leaves to the latest, whose registers sit behind the write queue's gate clones in the west half, so it does not lower the insertion. Clock slew at TT is 110.9 ps on 1,521 pins behind those clones (run-43: 88.2 ps on 79).
-- Signal slew over Liberty's limit on 28 pins at SS, 17 at TT and 15 at FF (signoff-52, worst 0.429 ns at a write-queue clone's scan enable). The scan-enable repair runs on placement wires, which read these nets short.
+- Signal slew over Liberty's limit on 28 pins at SS, 17 at TT and 15 at FF (signoff-52, worst 0.429 ns at a write-queue clone's scan enable). Run-52's scan-enable repair ran on placement wires, which read these nets short; the flow now runs it on a global route's wires after the balance (runs/run-53.rst), and no layout of it has finished.
 - Utilization: the west region is at 70.4 % against the floorplan check's 70 % (own floorplan check on run-52). The planned size of 96,000 cells is exceeded (105,412 synthesized, 117,484 placed). The detailed route peaks at 43.6 GB at 8 threads on a 48 GB machine.
 - The hub needs multicycles on the divided-clock ports, which the models cannot carry; the models hold func only and no OCV, and clock-to-output arcs only the maximum delay (doc/integration.rst).
 - Weaknesses of the tests: the consecutive restarts of `restart_trim` reach the fault only when the old word sits in a higher queue entry than the new word 0, which the model does not see, so the seed was picked by trial and a later RTL change could stop it reaching the fault; the behind part of `ahb_errors` uses a 53-slot table, not a full one, and on the RTL before f3165d9 it stopped after 37 errors, all of stream 40, so the 65-word case alone was not seen to fail there; the parked-word restarts of `trim_edges` kill the entry-59 mutant only while the new copy lands in a lower entry, and entries 144 to 159 are empty at both restarts; the model may run up to about 3 edges past a request's first edge, and the schedule stress stops on an event that falls there; it passes at its default seeds, and not every other seed has been tried. In RTL simulation the divided clocks rise a delta after clk_core, so a clk_quarter or clk_half register takes the value that a core register takes on the same edge, where on silicon it takes the one before: a probe of `full_tables` saw a word join the egress arbitration on the clk_quarter edge that set its pending flag (t + 15, against the specification's t + 16). The bench's bound at a sync admits that edge. No other crossing from clk_core into a divided domain was probed for it, and the gate-level runs, whose cells have no delay, were not examined for it.
@@ -89,7 +89,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make stress-schedule` | random valid tables, swaps, restarts, flips and syncs on the model's ingress schedule, failing on a beat later than 64 core cycles or an underrun (`STRESS_ARGS=--former-order` shows it failing) |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make lint`, `make rtl-synth-check` | Verilator lint and a generic synthesis of the top |
-| `make synth`, `make floorplan`, `make place`, `make detail-place`, `make place-repair`, `make tree`, `make clock-tree`, `make global-route`, `make detail-route`, `make final` | the flow by stage, each saving a database under `build/flow/`; `make tree` builds the clock trees and orders the chains, and `make clock-tree` then repairs hold and balances the core tree's leaves and macro taps |
+| `make synth`, `make floorplan`, `make place`, `make detail-place`, `make place-repair`, `make tree`, `make clock-tree`, `make global-route`, `make detail-route`, `make final` | the flow by stage, each saving a database under `build/flow/`; `make tree` builds the clock trees and orders the chains, and `make clock-tree` then repairs hold on placement wires, balances the core tree's leaves and macro taps, and repairs hold, and slew and capacitance in shift, on a global route's wires |
 | `make final` | the final stage on the routed database, then one ECO round in place: sign-off's slack check on it, sessions of one corner and mode each on sign-off's SPEF that move hold-critical cells to RVT and setup-critical cells and weak drivers to SLVT (flow/eco_vt.tcl), then with `ECO_ROUND=swap` (the default) the swaps alone (flow/eco_swap.tcl), or with `ECO_ROUND=route` one session that makes the swaps, buffers the hold endpoints still short, splits nets still over the slew limit and gives slow clock nets a second driver (flow/eco_apply.tcl) and a detailed route of the changed nets among the wires that stay (flow/eco_route.tcl, three to four hours at 12 threads); and the final stage again |
 | `make eco-plan`, `make eco-apply`, `make eco-route`, `make eco-swap`, `make final-stage` | the ECO in place by step (give `ECO_INPUT`, `ECO_TIMING`, `ECO_LISTS` to run it on another routed database), the plan's Vt swaps alone, and the final stage alone |
 | `make macro-views` | copies of the macros' Liberty views without their placeholder power tables, for sign-off's power and IR checks (every sign-off target makes them) |
