@@ -7,12 +7,12 @@ Block
 
 ``agadez_sdm`` is one flat ASAP7 block of 246.24 by 155.52 um (38,295 um\ :sup:`2`) that sits in the hub between the channelizer on its west edge and the fronthaul framer on its east edge. It takes ingress beats on ``clk_half`` from the west, sends egress words on ``clk_quarter`` to the east, and is programmed over AHB-Lite on ``hclk`` from the north. Both divided clocks are made inside the block from ``clk_core``, which is its only functional clock pin besides ``hclk``. The ports and registers are given in the interface document, and how the block works in the specification.
 
-**The block is not signed off.** The last finished layout is run-52, a ``make signoff`` in one clean clone whose flow inputs are those of commit 0bbe828. Its sign-off (signoff-52) meets setup at every corner and leaves hold at FF (-9.9 ps in ``func``, -22.7 ps in ``shift``), clock slew at TT (110.9 ps against 60 ps) and signal slew on 28 pins open, and its own clock-target script finds ``clk_core`` at 438.0 ps of insertion and 82.2 ps of skew and ``clk_half`` at 427.8 ps of insertion at SS. Each miss is listed under Known misses. The views in ``views/`` and every figure in these notes are run-52's unless a section names another run. Power and IR drop rest on the macros' typical-only views and are estimates.
+**The block is not signed off.** The last finished layout is run-53, a ``make signoff`` in one clean clone whose flow inputs are those of commit 7d70d27, made in steps (runs/run-53.rst). Its sign-off (signoff-53) meets hold at every corner in both modes and leaves setup at SS (-87.3 ps in ``func`` on 114 endpoints), clock slew at TT (109.5 ps against 60 ps) and signal slew on 101 pins open. The own clock-target script finds ``clk_core`` at 468.4 ps of insertion and 81.3 ps of skew, ``clk_half`` at 514.1 ps and ``clk_quarter`` at 421.8 ps of insertion, and the core-to-half crossing at 119.0 ps at SS. Each miss is listed under Known misses. The views in ``views/`` and every figure in these notes are run-53's unless a section names another run. Power, IR drop and the timing of paths through the macros rest on the macros' typical-only views and are estimates.
 
 Views
 =====
 
-``make views`` (scripts/views.mk) writes the hand-off views to ``build/views`` from the layout it is given. ``views/`` holds run-52's.
+``make views`` (scripts/views.mk) writes the hand-off views to ``build/views`` from the layout it is given. ``views/`` holds run-53's.
 
 .. list-table::
    :header-rows: 1
@@ -48,14 +48,14 @@ Note these limits of the models before you time the block with them.
 * ``clk_half`` and ``clk_quarter`` are made inside the block, so the models relate the ingress and egress arcs to ``clk_core``. A model cannot say that the block captures ingress on every second ``clk_core`` edge and launches egress on every fourth, so you must give multicycle paths at the hub: ``-setup 2`` and ``-hold 1`` on ``ing_*``, and ``-setup 4`` and ``-hold 3 -start`` on ``egr_*``.
 * Clock-to-output arcs hold the maximum delay only, so hold at the framer and the fabric is optimistic with the models. The models carry no OCV, so add the hub's own derates, with 10 % on the macros.
 * The LEF obstructs M1 to M9 over the whole outline, around the M9 supply straps too.
-* The pin placer picks positions inside each range, so ``ing_tdata`` bits are not in bit order along the edge, and ``sync``, ``clk_core`` and ``rst_n`` sit among the ``ing_tdest`` pins. Take the positions from the release run's LEF.
+* The pin placer picks positions inside each range, so ``ing_tdata`` bits are not in bit order along the edge. In run-53's LEF ``sync``, ``ing_tvalid`` and ``rst_n`` sit between the ``ing_tdata`` and ``ing_tdest`` pins, with ``clk_core`` above them. Take the positions from the release run's LEF.
 
 Placement in the hub
 ====================
 
 You place the block in R0, so that its ingress edge abuts the channelizer and its egress edge abuts the framer. A mirror about the vertical axis swaps those two edges, and a mirror about the horizontal axis moves the bus pins to the south. Signals route inside on M1 to M7 and the power grid takes M8 and M9, so plan the hub's nets around the block rather than over it.
 
-The flow (flow/floorplan.tcl) fixes the edge and the range of every pin group, and the pin placer picks positions inside each range in every run. You therefore take the positions from the LEF of the release run you integrate. The ranges and the pin centres in run-52's LEF (build/views/agadez_sdm.lef of that run, now views/agadez_sdm.lef) are these.
+The flow (flow/floorplan.tcl) fixes the edge and the range of every pin group, and the pin placer picks positions inside each range in every run. You therefore take the positions from the LEF of the release run you integrate. The ranges and the pin centres in run-53's LEF (build/views/agadez_sdm.lef of that run, now views/agadez_sdm.lef) are these. That LEF is identical to run-52's, so no pin moved between the two runs.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ The flow (flow/floorplan.tcl) fixes the edge and the range of every pin group, a
      - Edge
      - Layer
      - Range set by the floorplan
-     - run-52's pin centres
+     - run-53's pin centres
    * - ``clk_core``, ``rst_n``, ``sync``, ``ing_tvalid``, ``ing_tdest``
      - west
      - M4
@@ -111,9 +111,9 @@ To match the block, you must do the following:
 
 Note that a timing model cannot say on which ``clk_core`` edges the divided clocks rise. That is set by sync, and a channelizer or framer one core cycle out of phase fails by a whole core period while every timing check passes.
 
-The port budgets count from the mean arrival of the port's clock at the block's registers. If you balance the channelizer's ``clk_half`` at its launch flops and the framer's ``clk_quarter`` at its capture flops to these arrivals, the budgets below apply to them directly. The registers' own clock pins spread around the mean, as the second table gives; the latest ``clk_core`` register comes 459.9 ps after the clock pin at SS and 321.5 ps at FF.
+The port budgets count from the mean arrival of the port's clock at the block's registers. If you balance the channelizer's ``clk_half`` at its launch flops and the framer's ``clk_quarter`` at its capture flops to these arrivals, the budgets below apply to them directly. The registers' own clock pins spread around the mean, as the second table gives; the latest ``clk_core`` register comes 491.8 ps after the clock pin at SS and 365.3 ps at FF.
 
-.. list-table:: Mean clock arrival at the block's registers from the clock pin in ``func``, run-52 (make port-figures on its final database and sign-off's SPEF), ps
+.. list-table:: Mean clock arrival at the block's registers from the clock pin in ``func``, run-53 (make port-figures on its final database and sign-off's SPEF), ps
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -122,23 +122,23 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - TT
      - FF
    * - ``clk_core``
-     - 380.4
-     - 301.5
-     - 260.6
+     - 412.2
+     - 331.0
+     - 288.8
    * - ``clk_half``
-     - 396.2
-     - 310.7
-     - 264.9
+     - 469.2
+     - 370.1
+     - 316.2
    * - ``clk_quarter``
-     - 366.0
-     - 286.6
-     - 244.7
+     - 401.1
+     - 318.5
+     - 274.7
    * - ``hclk``
-     - 85.4
-     - 64.2
-     - 52.7
+     - 85.8
+     - 64.5
+     - 52.9
 
-.. list-table:: Earliest and latest register clock pin in ``func``, run-52, ps (late arrivals, with the SDC's 5 % derate)
+.. list-table:: Earliest and latest register clock pin in ``func``, run-53, ps (late arrivals, with the SDC's 5 % derate)
    :header-rows: 1
    :widths: 28 12 24 24 24
 
@@ -149,24 +149,24 @@ The port budgets count from the mean arrival of the port's clock at the block's 
      - FF
    * - ``clk_core``
      - 26,652
-     - 373.5 to 459.9
-     - 292.5 to 367.0
-     - 249.1 to 321.5
+     - 406.5 to 491.8
+     - 324.5 to 406.8
+     - 279.6 to 365.3
    * - ``clk_half``
      - 42
-     - 414.8 to 449.1
-     - 323.1 to 354.7
-     - 274.2 to 304.3
+     - 485.9 to 539.8
+     - 380.0 to 430.8
+     - 322.7 to 372.0
    * - ``clk_quarter``
      - 466
-     - 386.9 to 405.4
-     - 299.5 to 317.8
-     - 253.1 to 272.1
+     - 427.0 to 442.9
+     - 336.8 to 351.8
+     - 289.1 to 304.2
    * - ``hclk``
      - 118
-     - 90.1 to 98.5
-     - 66.9 to 74.5
-     - 54.2 to 61.8
+     - 90.2 to 100.4
+     - 67.1 to 75.9
+     - 54.3 to 62.9
 
 In ``shift`` the budgets count from the mean ``scan_clk`` arrival over every register, those behind the clock gates included, which sign-off times and these figures do not.
 
@@ -175,7 +175,7 @@ Port budgets and margins
 
 The SDC of each mode sets these budgets, with setup uncertainty at 3 % of each period, 8 ps of hold uncertainty and 5 % OCV. Data inputs are driven by BUFx2 and clock inputs by BUFx4. The egress outputs carry 4 fF, and the AHB, ``irq`` and scan outputs 10 fF.
 
-The slack columns give what the block leaves against each budget at its worst pin, from make port-figures on run-52's final database and sign-off's SPEF of each corner. A hold slack is the time by which an input may arrive before its minimum budget, or by which an output's receiver may need more hold than the budget allows.
+The slack columns give what the block leaves against each budget at its worst pin, from make port-figures on run-53's final database and sign-off's SPEF of each corner. A hold slack is the time by which an input may arrive before its minimum budget, or by which an output's receiver may need more hold than the budget allows.
 
 .. list-table::
    :header-rows: 1
@@ -191,49 +191,49 @@ The slack columns give what the block leaves against each budget at its worst pi
    * - ``ing_*``
      - ``clk_half``
      - input 750 / 60
-     - +841.4
-     - +940.4
-     - +121.5
-     - +84.7
+     - +710.9
+     - +881.8
+     - +132.4
+     - +87.2
    * - ``sync``
      - ``clk_core``
      - input 470 / 0
-     - +102.1
-     - +242.5
-     - +158.7
-     - +85.1
+     - +78.1
+     - +230.3
+     - +174.8
+     - +86.6
    * - AHB inputs
      - ``hclk``
      - input 2500 / 0
-     - +1,761.4
-     - +2,040.8
-     - +21.1
-     - +4.9
+     - +1,754.6
+     - +2,037.0
+     - +23.7
+     - +6.2
    * - ``egr_*``
      - ``clk_quarter``
      - output 1700 / 0
-     - +1,748.6
-     - +1,856.4
-     - +118.8
-     - +50.8
+     - +1,643.5
+     - +1,793.7
+     - +155.0
+     - +80.1
    * - AHB outputs
      - ``hclk``
      - output 2500 / 0
-     - +1,878.6
-     - +2,105.8
-     - +313.7
-     - +144.5
+     - +1,837.6
+     - +2,088.3
+     - +338.7
+     - +177.9
    * - ``irq``
      - ``hclk``
      - output 2500 / 0
-     - +1,954.6
-     - +2,162.2
-     - +333.2
-     - +155.7
+     - +1,862.1
+     - +2,102.0
+     - +383.9
+     - +198.8
 
-In ``shift`` every input has 0 to 2000 ps and every output 0 to 2000 ps on ``scan_clk``, because the tester drives every pin while it shifts. On run-52 every port meets its shift budget at every corner (signoff-52).
+In ``shift`` every input has 0 to 2000 ps and every output 0 to 2000 ps on ``scan_clk``, because the tester drives every pin while it shifts. On run-53 every port meets its shift budget at every corner (signoff-53).
 
-Inside the block the margins are small. Run-52 meets setup by 5.0 ps at SS and misses hold at FF by 9.9 ps in ``func`` on 30 endpoints and by 22.7 ps in ``shift`` on 61 (signoff-52). The block therefore cannot absorb more hold uncertainty on ``clk_core`` than the 8 ps it is timed with, so any clock uncertainty that the hub adds on top must be checked on its internal paths as well.
+Inside the block the margins are small. Run-53 misses setup at SS by 87.3 ps in ``func`` on 114 endpoints, the worst from the alignment's ``s3_word_q`` into a write-queue clock-gate clone's enable, and meets hold at every corner in both modes, by 1.3 ps at FF (signoff-53). The block therefore cannot absorb more than about 1 ps of hold uncertainty on ``clk_core`` beyond the 8 ps it is timed with, and any setup uncertainty added at SS widens the miss. Check any clock uncertainty that the hub adds on top on the block's internal paths as well.
 
 ``rst_n`` and ``hresetn`` are asynchronous. In ``func`` their paths inside the block are bounded to one core cycle and have no hold check, so the hub owes them no timing beyond a clean edge.
 
@@ -266,7 +266,7 @@ The block has eight scan chains, shifted at 100 MHz on ``scan_clk``. In test you
 
 Scan flops replace plain flops after the floorplan and are stitched by location after placement, then ordered again on the built tree (flow/scan.tcl). A lockup latch sits wherever a chain changes clock domain, with an AND on ``scan_mode`` after the one into ``hclk``.
 
-.. list-table:: Chains on run-52's final database (the flow's chain report after the tree's scan order)
+.. list-table:: Chains on run-53's final database (the flow's chain report after the tree's scan order)
    :header-rows: 1
    :widths: 14 14 52 20
 
@@ -287,7 +287,7 @@ Scan flops replace plain flops after the floorplan and are stitched by location 
      - ``clk_core`` 2,828, ``clk_quarter`` 463, ``hclk`` 113
      - 2
 
-Fifteen registers stay out of the chains: the 8 reset synchronizer flops, which have an asynchronous reset, the 2 divider flops and the first stages of the 5 clock-crossing synchronizers. ``make scan-shift`` (scripts/scan_shift.py) traces every chain in a netlist and shifts a pattern through all eight, and it passed on run-52's final netlist (27,253 flops). Only shift is timed. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the sign-off, so its timing has not been checked.
+Fifteen registers stay out of the chains: the 8 reset synchronizer flops, which have an asynchronous reset, the 2 divider flops and the first stages of the 5 clock-crossing synchronizers. ``make scan-shift`` (scripts/scan_shift.py) traces every chain in a netlist and shifts a pattern through all eight, and it passed on run-53's final netlist (27,253 flops). Only shift is timed. A capture cycle, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a mode of the sign-off, so its timing has not been checked.
 
 Power
 =====
@@ -308,9 +308,9 @@ The block's supply pins are its M9 straps, 11 for VDD and 11 for VSS, each 1.6 u
      - 7.56 to 223.56 um, every 21.6 um
      - 2.76, 52.76, 102.76, 152.76 um
 
-The sign-off run computes the static drop from the workload run's power at TT, with ideal supplies at the feed points, and gives it against the TT supply of 0.70 V, so the 3 % limit is 21.0 mV on each rail. The drops of the block and of the hub's grid add, so with a 3 % limit from bump to cell the hub's grid between the bumps and the feed points may drop only what the block leaves. On run-52 that leaves the hub's grid 2.7 mV (0.39 %) on VDD and 1.3 mV (0.19 %) on VSS.
+The sign-off run computes the static drop from the workload run's power at TT, with ideal supplies at the feed points, and gives it against the TT supply of 0.70 V, so the 3 % limit is 21.0 mV on each rail. The drops of the block and of the hub's grid add, so with a 3 % limit from bump to cell the hub's grid between the bumps and the feed points may drop only what the block leaves. On run-53 that leaves the hub's grid 3.0 mV (0.42 %) on VDD and 1.3 mV (0.19 %) on VSS (estimates).
 
-.. list-table:: Static IR drop of the block at TT against 0.70 V on run-52 (signoff-52, estimates)
+.. list-table:: Static IR drop of the block at TT against 0.70 V on run-53 (signoff-53, estimates)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -318,43 +318,43 @@ The sign-off run computes the static drop from the workload run's power at TT, w
      - Drop
      - Worst at
    * - VDD
-     - 2.61 % (18.3 mV)
+     - 2.58 % (18.0 mV)
      - ``clock_core_macro_9`` at (192.24, 150.39) um
    * - VSS
-     - 2.82 % (19.7 mV)
+     - 2.81 % (19.7 mV)
      - ``clock_core_tree_3_2_3`` at (222.80, 81.54) um
 
-The block draws 56.8 mW on the workload at TT on run-52, with each of the 12 macros counted at 2 mW. Both figures are estimates, because the macros have typical-only views whose placeholder power tables were left out.
+The block draws 56.9 mW on the workload at TT on run-53, with each of the 12 macros counted at 2 mW. Both figures are estimates, because the macros have typical-only views whose placeholder power tables were left out.
 
 Known misses
 ============
 
-Each row stands in signoff/pending with its cause. The first three are checks of the sign-off command on signoff-52, and the last two the project's own scripts.
+Each row stands in signoff/pending with its cause. The first three are checks of the sign-off command on signoff-53, and the last two the project's own scripts.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 48 34
 
    * - Miss
-     - Figure on run-52
+     - Figure on run-53
      - What it means for the hub
    * - slack
-     - hold at FF -9.9 ps in ``func`` on 30 endpoints inside the block (the alignment's ``w1_data_q`` into write-queue entries), and in ``shift`` -10.7 ps at TT and -22.7 ps at FF on 61 endpoints (the packer's ``sent_q`` into ``sent_seen_q``); setup is met at every corner (+5.0 ps at SS), and every port meets its budget
-     - a part built from this layout can fail at the fast corner; nothing the hub can mend
+     - setup at SS -87.3 ps in ``func`` on 114 endpoints inside the block, worst from the alignment's ``s3_word_q`` into a write-queue clock-gate clone's enable. Setup is met at TT (+84.1 ps) and FF (+172.7 ps) and in ``shift`` (+4,328.7 ps at SS). Hold is met at every corner in both modes (+1.3 ps at FF), and every port meets its budget
+     - a part built from this layout can fail at the slow corner at 1062.5 MHz, and the hub cannot mend it
    * - clocks
-     - clock slew 110.9 ps at TT against 60 ps on 1,521 of 27,271 register clock pins, behind write-queue clock gates
+     - clock slew 109.5 ps at TT against 60 ps on 1,495 of 27,271 register clock pins, behind write-queue gate clones
      - inside the block only
    * - electrical
-     - signal slew over Liberty's limit on 28 pins at SS, 17 at TT and 15 at FF, worst 0.429 ns at a write-queue gate clone's scan enable
+     - signal slew over Liberty's limit on 101 pins at SS, 85 at TT and 76 at FF, worst 0.674 ns at a buffer of the write queue's ``port_select`` fanout (``place17007``)
      - inside the block only
    * - clock-targets
-     - insertion on ``clk_core`` 438.0 ps at SS against 350 ps and skew 82.2 ps against 80 ps; ``clk_half`` insertion 427.8 ps at SS against 420 ps; FF and both crossings are met
-     - the hub's tree must be balanced to the block's arrivals given above, not to the planned 350 ps
+     - at SS, insertion on ``clk_core`` 468.4 ps against 350 ps and skew 81.3 ps against 80 ps, insertion on ``clk_half`` 514.1 ps and on ``clk_quarter`` 421.8 ps against 420 ps, and the core-to-half crossing 119.0 ps against 80 ps. At FF the ``clk_core`` skew is 81.6 ps and the core-to-half crossing 80.2 ps, and the insertions are met
+     - the hub's tree must be balanced to the block's arrivals given above, not to the planned 350 and 420 ps. The crossing lies inside the block
    * - layout-floorplan
-     - the west region's cells take 70.4 % of its free area against 70 %
+     - the west region's cells take 72.8 % of its free area against 70 %
      - inside the block only
 
 What these notes rest on
 ========================
 
-The known misses, the timing figures, power and IR drop come from signoff-52 on run-52 (runs/run-52.rst) and from ``make port-figures`` on run-52's final database with the SPEF that sign-off extracted for its views (its mean arrivals equal signoff-52's); the clock figures from the own clock-target script on the same SPEF. The pin positions were read from run-52's LEF, the chains from the flow's chain report of run-52, and the strap positions from flow/pdn.tcl. The macro positions are fixed by flow/floorplan.tcl and were read on run-40's final database. No view has been read for these notes by a hub flow, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.
+The known misses, the timing figures, power and IR drop come from signoff-53 on run-53 (runs/run-53.rst) and from ``make port-figures`` on run-53's final database with the SPEF that sign-off extracted for its views (its mean arrivals and the block's worst slacks equal signoff-53's). The clock figures come from the own clock-target script on the same SPEF. The pin positions were read from run-53's LEF, the chains from the flow's chain report of run-53, and the strap positions from flow/pdn.tcl and run-53's LEF. The macro positions are fixed by flow/floorplan.tcl and were read in run-53's final DEF. ``make abstract-check`` passed all 19 items on run-53's views. Sign-off's rebuilt check failed in signoff-53 only because ``views/`` still held run-52's views when it ran, and a later run of that check alone (signoff-53b) passed 3 of 3 items with run-53's views, which ``views/`` now holds. No view has been read for these notes by a hub flow, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.

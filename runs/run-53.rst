@@ -2,15 +2,16 @@ run-53: hold repaired again after the balance, and the scan-enable repair on the
 ========================================================================================================
 
 Run-53 is ``make signoff THREADS=8`` in one clean clone, made in steps in
-that clone: ``make place-repair`` and ``make tree`` at 736d535 (whose flow
-inputs to those stages are the same as 6390622's), the tree stage's
-``cts.odb`` in a build folder copied from the clone's after ``make tree``,
-at 4 threads beside two trials, with the flow files of 6390622 in the
-clone's working tree, and then ``make signoff THREADS=8`` at 6390622 with
-that build folder. No stage was carried over from another clone, and every
-stage ran once on the inputs that 6390622 holds. The tree stage's hold
-sessions and balance ran at 4 threads, not 8, so a clean ``make signoff
-THREADS=8`` need not repeat that stage's figures exactly.
+that clone: ``make place-repair`` and ``make tree`` at 736d535, whose inputs
+to those stages are the same as 7d70d27's; the tree stage's ``cts.odb`` in
+a build folder copied from the clone's after ``make tree``, at 4 threads
+beside two trials, with the flow files of 6390622 in the clone's working
+tree; then ``make signoff THREADS=8`` with that build folder, whose global
+route stopped at 6390622 and ran again at 7d70d27. No stage was carried over
+from another clone, and every stage that finished ran once on the inputs
+that 7d70d27 holds. The tree stage's hold sessions and balance ran at 4
+threads, not 8, so a clean ``make signoff THREADS=8`` need not repeat that
+stage's figures exactly.
 
 Synthesis to placement repair
 -----------------------------
@@ -116,3 +117,113 @@ another Vt), 23 clones and 8 hold buffers. The stage took 1,474 s. The hold
 sessions after the balance see FF alone, so they cannot see what their
 buffers cost setup at SS; the worse start is read as theirs, but the paths
 were not compared one by one.
+
+Detailed route
+--------------
+
+::
+
+  pass 0  55,493   pass 1  11,443   pass 2  10,134   pass 3  497
+  pass 4  13       pass 5  5        pass 6  5        pass 7  0
+  5,856 s at 8 threads, peak 42.7 GB
+
+The final stage on the routed database took 383 s.
+
+Sign-off's slack check before the ECO
+-------------------------------------
+
+::
+
+  check            run-53                                       run-52
+  setup func SS    -180.8 ps on 554 endpoints                   -80.5 ps on 247
+  setup func TT    +70.7 ps
+  hold func SS     +8.7 ps
+  hold func TT     -1.7 ps
+  hold func FF     -11.0 ps                                     -20.9 ps on 401
+  hold shift TT    -1.7 ps                                      -29.4 ps on 66
+  hold shift FF    -11.0 ps                                     -33.9 ps on 483
+
+The worst setup path runs from the write queue's ``port_select[17]`` into
+bank 2's ``wd_in[55]``: 347 ps in one placement buffer of the select's
+fanout tree (``place17007``, 16 loads) and 81 ps in an HB4xp67 that a hold
+session put in front of the bank's input. The hold sessions after the
+balance see FF alone, so they pad the banks' data inputs, which need hold at
+FF, without seeing setup at SS. The global-route stage had ended at -48.1 ps
+on its own wire model, against sign-off's -180.8 ps; the paths of the two
+were not compared.
+
+The swap ECO
+------------
+
+The ECO round's sessions on sign-off's SPEF, one corner and mode each,
+before and after their swaps (their own timing, not sign-off's)::
+
+  session          before       after       swaps
+  hold func FF     -11.0 ps     +1.3 ps     242 cells to RVT
+  hold shift FF    +1.3 ps      +1.3 ps     none
+  setup func SS    -180.8 ps    -87.3 ps    825 cells to SLVT (614, 197, 142 and 131 endpoints
+                                            under 5 ps in its four rounds)
+  slew func SS     44 nets listed, 14 drivers to SLVT, 30 nets left over the limit
+  slew func FF     21 nets left over the limit
+  plan func FF     8 hold endpoints under 3 ps (for the route round, not run)
+  clock func TT    183 clock nets with a register pin over 60 ps (the same)
+
+The ECO round with its final stage took 1,813 s.
+
+Sign-off (signoff-53)
+---------------------
+
+The sign-off run of the same ``make signoff`` after the swap ECO, with
+``--record`` (runs/signoff.csv)::
+
+  SIGNOFF FAIL agadez_sdm (not signed off): 24 passed; failed: rebuilt; open: slack, clocks, electrical
+  setup      func -87.3 ps SS on 114 endpoints (s3_word_q[1] to g_entry[106]'s clone 5 ENA), +84.1 ps TT,
+             +172.7 ps FF; shift +4,328.7 ps SS
+  hold       met: func +15.8 ps SS, +7.4 ps TT, +1.3 ps FF; shift +8.5 ps SS, +7.4 ps TT, +1.3 ps FF
+  output hold and removal: met in both modes at every corner
+  clock slew TT 109.5 ps (at most 60) on 1,495 of 27,271 register clock pins, g_entry[21].data_q[13] worst
+  signal slew 101 pins over at SS, 85 at TT, 76 at FF in both modes, worst 0.674 ns at place17007/A
+  rebuilt    the two timing models in views/ were still run-52's when the check read them
+
+views/ took run-53's views as the sign-off started (make views-commit in
+the clone), a second too late for the rebuilt check. ``signoff run --only
+rebuilt`` on the same build then passed 3 of 3 (signoff-53b). The full
+sign-off was not run again.
+
+RTL match, equivalence, gate-level simulation, DRC, LVS, routing, bench,
+coverage (100 %, 99.7 %), mutants (100 %, 95 %), power (56.9 mW) and IR
+(2.81 %, 19.7 mV, estimates) pass. Worst paths: runs/run-53-paths.txt.
+
+Own scripts
+-----------
+
+Scan shift passes (8 chains, 27,253 flops), the four-state check passes,
+SLVT is 5.04 % of 120,887 cells, the abstract check passes all 19 items on
+the views that the run built, and the floorplan check fails on the west
+region: 72.8 % against 70 % (core 69.0 %, centre 64.7 %, east 63.5 %). The
+clock-target script::
+
+  target                       SS       FF       run-52 SS   run-43 SS   limit
+  clk_core insertion           468.4    347.9    438.0       382.0       350
+  clk_core skew                 81.3     81.6     82.2        87.1        80
+  clk_half insertion           514.1    354.3    427.8       378.4       420
+  clk_half skew                 51.3     47.0     32.7        22.0        80
+  clk_quarter insertion        421.8    289.7    386.1       374.2       420
+  clk_quarter skew              15.2     14.4     17.5        16.7        80
+  core to half crossing        119.0     80.2     70.8        78.2        80
+  core to quarter crossing      23.8     17.3     24.8        68.2        80
+
+``make signoff`` therefore ends in an error (sign-off, clock-targets and
+layout-floorplan).
+
+What is left
+------------
+
+Hold is met, which the repairs after the balance were for. Setup at SS now
+fails because those sessions load FF alone and pad paths whose setup at SS
+they cannot see, above all into the banks' data inputs. Signal slew is
+worse, on long data nets of the write queue and gather file that the global
+route's wire model reads short, and on four clones' scan-enable nets. The
+clocks are later: clk_half by 86 ps against run-52, which was not traced,
+and the west region is fuller by the hold buffers. The route round of the
+ECO, which can remove hold buffers where hold has room, was not run.

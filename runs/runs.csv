@@ -108,3 +108,6 @@ trial-52m,2026-12-28,0bbe828,"the global-route stage of run-52 with SETUP_SLACK_
 signoff-52b,2026-12-28,aa0c897,"sign-off of run-52's build again with views/ from run-52 and the new pending list (no --record): SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical; rebuilt and record pass",5.0,0,-22.7,0,0,19821.2,117484,
 trial-53y,2026-12-28,6390622,"tree stage of run-53 with HOLD_MARGIN_SHIFT = 5: 223 shift buffers at FF against 5,955; balance target 475.0 ps against 436.3; the func session at FF after the balance found 4,561 endpoints (-109.5 ps) and stood at -70.3 ps after about 4,300 iterations; stopped",,,-70.3,,,,,
 trial-53z,2026-12-28,6390622,"trial-53y with the 172 clock gates over 78 ps of slew made ICGx8DC before the balance: registers 346.6-527.2 ps before it, target 488.5 ps; stopped",,,,,,,,
+run-53,2026-12-28,7d70d27,"global route after the hold repairs after the balance: no overflow; setup repair from -494.4 ps on 1,646 endpoints to -48.1 ps on 204",-48.1,-2059.4,,0,,,,13817
+signoff-53,2026-12-28,7d70d27,"sign-off of run-53 after the swap ECO (--record): SIGNOFF FAIL, 24 passed; failed: rebuilt (views/ held run-52's models when read); open: slack, clocks, electrical",-87.3,-2948.0,1.3,0,0,20165.1,120887,13817
+signoff-53b,2026-12-28,7d70d27,"signoff run --only rebuilt on run-53's build with its views in views/: 3 of 3 passed",,,,,,,,
