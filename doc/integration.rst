@@ -357,4 +357,4 @@ Each row stands in signoff/pending with its cause. The first three are checks of
 What these notes rest on
 ========================
 
-The known misses, the timing figures, power and IR drop come from signoff-53 on run-53 (runs/run-53.rst) and from ``make port-figures`` on run-53's final database with the SPEF that sign-off extracted for its views (its mean arrivals and the block's worst slacks equal signoff-53's). The clock figures come from the own clock-target script on the same SPEF. The pin positions were read from run-53's LEF, the chains from the flow's chain report of run-53, and the strap positions from flow/pdn.tcl and run-53's LEF. The macro positions are fixed by flow/floorplan.tcl and were read in run-53's final DEF. ``make abstract-check`` passed all 19 items on run-53's views. Sign-off's rebuilt check failed in signoff-53 only because ``views/`` still held run-52's views when it ran, and a later run of that check alone (signoff-53b) passed 3 of 3 items with run-53's views, which ``views/`` now holds. No view has been read for these notes by a hub flow, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.
+The known misses, the timing figures, power and IR drop come from signoff-53 on run-53 (runs/run-53.rst) and from ``make port-figures`` on run-53's final database with the SPEF that sign-off extracted for its views (its mean arrivals and the block's worst slacks equal signoff-53's). The clock figures come from the own clock-target script on the same SPEF. The pin positions were read from run-53's LEF, the chains from the flow's chain report of run-53, and the strap positions from flow/pdn.tcl and run-53's LEF. The macro positions are fixed by flow/floorplan.tcl and were read in run-53's final DEF. ``make abstract-check`` passed all 19 items on run-53's views. Sign-off's rebuilt check failed in signoff-53 only because ``views/`` still held run-52's timing models when it ran, and a later run of that check alone (signoff-53b) passed 3 of 3 items with run-53's views, which ``views/`` now holds. No view has been read for these notes by a hub flow, and nothing has been checked at hub level: not the abutment, the timing against the channelizer and framer, nor the hub's IR drop.
