@@ -52,7 +52,7 @@ Closed:
 - Routing: the detailed route converges (run-53: 55,493 violations to 0 in eight passes, 5,856 s at 8 threads); sign-off's routing check, the kit's DRC deck and LVS found nothing on run-53.
 - Hold at every corner in both modes, setup at TT and FF and in shift, and output hold and removal in both modes (signoff-53); IR drop within 3 % (2.81 %, an estimate); SLVT at 5.04 %; the divided clocks' insertion at FF and their skew, clk_core's insertion at FF, and the core-to-quarter crossing at SS and FF (own clock-target script).
 - Scan: the own scan-shift script passed on run-53's final netlist (8 chains, 27,253 flops); the four-state reset check passed, and the abstract check passed all 19 items on run-53's views.
-- Hand-off views (`make views`, run inside `make signoff`): GDS, LEF abstract, func timing models at SS and FF written one corner a session, the netlist, sign-off's SPEF and the hub's SDC of each mode with the port budgets as numbers; `make abstract-check` reads them as the hub would (19 items; seen to fail on a moved pin and an edited arc), and sign-off's rebuilt check holds views/ to the built ones. Integration notes for the hub (doc/integration.rst; its figures are still run-52's, from `make port-figures` on run-52, and have not been brought to run-53), and `make latency` (134 core cycles, 126.118 ns).
+- Hand-off views (`make views`, run inside `make signoff`): GDS, LEF abstract, func timing models at SS and FF written one corner a session, the netlist, sign-off's SPEF and the hub's SDC of each mode with the port budgets as numbers; `make abstract-check` reads them as the hub would (19 items; seen to fail on a moved pin and an edited arc), and sign-off's rebuilt check holds views/ to the built ones. Integration notes for the hub (doc/integration.rst, with figures from `make port-figures` on run-53), and `make latency` (134 core cycles, 126.118 ns).
 - CI: `make check` runs Verilator lint, the model's tests, the schedule stress, sign-off lock, design, bench and coverage, then `make bench`, mutants, the four-state check, the flow through global placement, early sign-off on the placed database, and the floorplan and scan check. Rehearsals on clean clones with an empty HOME passed at 6390622 in 1,454 s and at d5f682b in 1,334 s.
 
 Open (signoff/pending lists sign-off's misses on run-53 and the own scripts' misses):
